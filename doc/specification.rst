@@ -1,0 +1,663 @@
+.. ============================================================================
+.. specification.rst : Fescue-DFM block specification
+.. ============================================================================
+
+=========================================
+Fescue-DFM focus and lens-shift monitor
+=========================================
+
+1 Design
+========
+
+Fescue-DFM measures focus on natural edges in the luma stream of one camera
+and flags defocus or lens shift against a factory baseline. It takes two
+pixels per cycle of the 127.5 MHz pixel clock ``clk``, builds a 9-row window
+from eight line buffers and computes, for every measured pixel, the Sobel
+gradient energy, the energy of each band of a separable band-pass filter bank
+and, on qualified edge pixels, the 10-90% edge width. Sums per 96x96 tile are
+kept in SRAM. When a tile's last measured line has passed, tile statistics
+computes its band ratios, mean edge width and weighted sharpness index, runs a
+first-order drift filter against the tile's baseline, sends a report of three
+64-bit records and raises an event when the drift passes a threshold.
+Configuration and status are reached over APB on the asynchronous clock
+``pclk``.
+
+The block is hardened flat in IHP SG13G2 as one level, named ``fescue_dfm``.
+Results are bit-exact against the reference model ``model/fescue_model.py``,
+and the throughput is two pixels per cycle, sustained over whole frames.
+
+The parameter ``BAND_COUNT`` (1 to 5) sets the number of band filters. Every
+format below is defined for five bands; bands at or above ``BAND_COUNT`` read
+as zero everywhere.
+
+2 Frame and pixel format
+========================
+
+2.1 Pixel pairs
+---------------
+
+A frame is ``W`` pixels wide and ``H`` lines high, with ``W = 96 * TILES_X``
+and ``H = 96 * TILES_Y``. The allowed sizes are given in the following table.
+
+=========== ======= ======= ==============================
+Quantity    Minimum Maximum Note
+=========== ======= ======= ==============================
+TILES_X     4       20      384 to 1920 pixels
+TILES_Y     2       16      192 to 1536 lines
+Pairs/line  192     960     ``W / 2``
+=========== ======= ======= ==============================
+
+Pixels arrive in pairs, one pair in each cycle in which ``pix_valid`` is high.
+Pair ``n`` of line ``y`` holds pixels ``x = 2n`` (pixel 0, ``pix_data[15:0]``)
+and ``x = 2n + 1`` (pixel 1, ``pix_data[31:16]``). Each pixel is
+``{qualifier[3:0], luma[11:0]}``. Qualifier bit 0 marks a saturated pixel and
+bit 1 a defect-corrected pixel. Bits 3:2 are ignored. A pixel is called *bad*
+when bit 0 or bit 1 is set. ``Y(x, y)`` below is the luma of pixel ``(x, y)``.
+
+``pix_sof`` marks the first pair of a frame and ``pix_sol`` the first pair of
+every other line. ``pix_sol`` is not looked at in a pair that has ``pix_sof``.
+There is no backpressure. Cycles with ``pix_valid`` low may fall anywhere
+inside a frame and stall the whole pipeline.
+
+2.2 Measured pixels and tiles
+-----------------------------
+
+A pixel is *measured* when its whole 9x9 neighbourhood lies inside the frame,
+that is ``4 <= x <= W - 5`` and ``4 <= y <= H - 5``. Both pixels of a pair are
+always measured together. A measured pixel belongs to tile
+``(x div 96, y div 96)``. Tile rows and columns are numbered from zero, and
+the tile index used for the baseline store is ``{tile_row[3:0], tile_col[4:0]}``.
+
+The first measured line of tile row ``t`` is line 4 for ``t = 0`` and line
+``96 t`` otherwise. The last measured line is ``96 t + 95``, except in the last
+tile row, where it is ``H - 5``.
+
+3 Per-pixel measures
+====================
+
+All arithmetic below is on integers. ``floor`` rounds toward minus infinity,
+which for a division by a power of two is an arithmetic shift right.
+``clamp(v, lo, hi)`` limits ``v`` to the range.
+
+3.1 Gradient energy
+-------------------
+
+For every measured pixel the Sobel gradients are
+
+::
+
+  gx(x,y) = Y(x+1,y-1) + 2 Y(x+1,y) + Y(x+1,y+1) - Y(x-1,y-1) - 2 Y(x-1,y) - Y(x-1,y+1)
+  gy(x,y) = Y(x-1,y+1) + 2 Y(x,y+1) + Y(x+1,y+1) - Y(x-1,y-1) - 2 Y(x,y-1) - Y(x+1,y-1)
+
+Both lie in -16380 to 16380. The energy uses gradients truncated to 12 bits,
+``gx12 = floor(gx / 8)`` and ``gy12 = floor(gy / 8)`` (range -2048 to 2047),
+and is ``Eg = gx12^2 + gy12^2`` (0 to 8 388 608, 24 bits).
+
+3.2 Band energies
+-----------------
+
+Band ``b`` has four signed 10-bit coefficients ``k0`` to ``k3``, which form the
+symmetric 7-tap kernel ``t[-3..3] = (k3, k2, k1, k0, k1, k2, k3)``. The same
+kernel is used vertically and horizontally. For a measured pixel:
+
+::
+
+  V(u)  = sum over j = -3..3 of t[j] * Y(u, y+j)        for u = x-3 .. x+3
+  Vs(u) = floor(V(u) / 512)                             signed, fits 16 bits
+  Hb    = sum over i = -3..3 of t[i] * Vs(x+i)          signed, fits 28 bits
+  Fb    = clamp(floor(Hb / 512), -2048, 2047)
+  Eb    = Fb^2                                          0 to 4 194 304, 23 bits
+
+``Fb`` is the filter output truncated to 12 bits. ``Vs`` never needs a limit,
+since ``|V| <= 4095 * 7 * 512``.
+
+3.3 Edge qualification
+----------------------
+
+Every measured pixel is examined as an edge candidate by one of two edge
+lanes (lane 0 takes pixel 0 of each pair, lane 1 pixel 1). With
+``ax = |gx(x,y)|`` and ``ay = |gy(x,y)|`` at full precision:
+
+1. The pixel is disqualified if any pixel of its 3x3 neighbourhood is bad.
+2. The orientation class is *horizontal* (H) if ``ax >= 2 ay``, else
+   *vertical* (V) if ``ay >= 2 ax``, else the pixel is not an edge.
+3. For class H, ``m- = |gx(x-1,y)|``, ``m0 = ax`` and ``m+ = |gx(x+1,y)|``. For
+   class V, ``m- = |gy(x,y-1)|``, ``m0 = ay`` and ``m+ = |gy(x,y+1)|``.
+4. The pixel is a candidate if ``m0 >= EDGE_THRESHOLD``, ``m0 > m-`` and
+   ``m0 >= m+`` (non-maximum suppression).
+
+Note that the neighbours' gradients are full Sobel values at ``(x +- 1, y)`` or
+``(x, y +- 1)``, so the edge lanes need rows ``y - 2`` to ``y + 2``.
+
+3.4 Sub-pixel location
+----------------------
+
+A candidate's peak is located by a parabolic fit through ``m-``, ``m0`` and
+``m+``. With ``n = m+ - m-`` and ``d = 2 m0 - m- - m+`` (always positive for a
+candidate), the offset in sixteenths of a pixel is
+
+::
+
+  q = sign(n) * floor(8 |n| / d)             range -8 .. 8
+
+3.5 Profile and width
+---------------------
+
+The profile is the 9 luma samples across the edge through the pixel:
+``p[k] = Y(x - 4 + k, y)`` for class H and ``p[k] = Y(x, y - 4 + k)`` for
+class V, ``k = 0..8``. It is oriented to rise: if ``p[8] >= p[0]`` then
+``s[k] = p[k]`` and ``dir = +1``, else ``s[k] = p[8 - k]`` and ``dir = -1``.
+
+::
+
+  r     = s[8] - s[0]                         0 .. 4095
+  U[k]  = 10 * (s[k] - s[0])                  signed, -40950 .. 40950
+  L10   = r
+  L90   = 9 r
+
+For each level ``L`` (``L10`` and ``L90``), ``j`` is the smallest index in 1..8
+with ``U[j] > L`` and ``i = j - 1``. Such a ``j`` always exists when ``r >= 1``,
+and then ``0 <= L - U[i] < U[i+1] - U[i]``. The crossing position in sixteenths
+of a pixel is
+
+::
+
+  frac = floor(16 (L - U[i]) / (U[i+1] - U[i]))      0 .. 15
+  pos  = 16 i + frac                                 0 .. 127
+
+and the width is ``w = pos90 - pos10`` (0 to 127). The profile midpoint must
+agree with the fitted peak. In the oriented frame the peak lies at
+``c = 64 + dir * q``, and
+
+::
+
+  e = pos10 + pos90 - 2 c
+
+The candidate is a *measured edge* when ``r >= 1`` and
+``|e| <= 2 * OFFSET_LIMIT``. A measured edge adds 1 to the tile's edge count
+and ``w`` to its width sum.
+
+3.6 Worked example
+------------------
+
+A clean vertical step of height ``h`` between ``x0`` and ``x0 + 1`` in a flat
+area gives ``gx = 4h`` at ``x0`` and ``x0 + 1`` and zero elsewhere. Only ``x0``
+passes suppression (``m0 = m+``). Then ``n = 4h``, ``d = 4h``, ``q = 8``,
+``s = p``, ``pos10 = 65``, ``pos90 = 78``, ``w = 13`` and ``e = -1``.
+
+4 Tile sums
+===========
+
+4.1 Contents
+------------
+
+Every measured pixel adds to the sums of its tile. The sums are exact and are
+held as one 320-bit vector, stored as five 64-bit words (word ``k`` is bits
+``64k + 63 : 64k``). The layout is the same for every ``BAND_COUNT``.
+
+======== ========== ======================================================
+Bits     Name       Content
+======== ========== ======================================================
+36:0     SUM_G      sum of ``Eg``
+72:37    SUM_B0     sum of ``Eb`` of band 0
+108:73   SUM_B1     band 1
+144:109  SUM_B2     band 2
+180:145  SUM_B3     band 3
+216:181  SUM_B4     band 4
+230:217  PIXELS     number of measured pixels (at most 9216)
+244:231  EDGES      number of measured edges
+265:245  WIDTHS     sum of ``w`` over measured edges
+319:266  (zero)
+======== ========== ======================================================
+
+4.2 Storage
+-----------
+
+The running sums of the current tile row are kept in two 64x64 macros, tile
+column ``c`` using words ``3c`` to ``3c + 2`` of the first (sum words 0 to 2)
+and words ``2c`` to ``2c + 1`` of the second (sum words 3 and 4). A tile's
+sums are reloaded when the line enters it and spilled when the line leaves
+it. In the first measured line of a tile row the reload is replaced by zero.
+In the last measured line of a tile row the spill is also handed to tile
+statistics as the tile's final sums, and the slot is not read again before the
+next tile row's first measured line rewrites it.
+
+5 Tile statistics
+=================
+
+5.1 Ratios and means
+--------------------
+
+Ratios and means are 16-bit fractions computed by
+
+::
+
+  frac16(A, B) = 0                         if B = 0
+               = 65535                     if A >= B > 0
+               = floor(65536 A / B)        otherwise
+
+The results of tile statistics for one tile are given in the following table.
+
+========== ========================================== ===========================
+Result     Definition                                 Unit
+========== ========================================== ===========================
+R_b        ``frac16(SUM_Bb, SUM_G)``                  fraction of gradient energy
+MEAN_W     ``frac16(WIDTHS, 128 * EDGES)``            2^-13 pixel
+SHARP      ``min(65535, floor(sum_b WEIGHT_b R_b / 256))``   index
+NO_DATA    ``EDGES = 0`` or ``SUM_G = 0``
+========== ========================================== ===========================
+
+The sum for SHARP runs over ``b < BAND_COUNT``.
+
+5.2 Drift filter
+----------------
+
+The baseline store is one 512x64 macro with one word per tile at its tile
+index. Bits 31:0 are written over APB and bits 63:32 by the drift filter. The
+word's fields are given in the following table.
+
+======= ========= ======== =====================================
+Bits    Name      Type     Meaning
+======= ========= ======== =====================================
+15:0    BASE_S    unsigned baseline sharpness index
+31:16   BASE_W    unsigned baseline mean width
+47:32   DRIFT_S   signed   filtered loss of sharpness
+63:48   DRIFT_W   signed   filtered growth of mean width
+======= ========= ======== =====================================
+
+For a tile without NO_DATA, with ``k = GAIN_SHIFT`` (0 to 7):
+
+::
+
+  err_s  = clamp(BASE_S - SHARP, -32768, 32767)
+  err_w  = clamp(MEAN_W - BASE_W, -32768, 32767)
+  D'     = err                                  if k = 0
+         = D + floor((err - D + 2^(k-1)) / 2^k) if k > 0      (each of S and W)
+  event  = |DRIFT_S'| > SHARP_LIMIT  or  |DRIFT_W'| > WIDTH_LIMIT
+
+The new drift state is written back into bits 63:32. A tile with NO_DATA
+keeps its drift state and raises no event. The update is a read-modify-write
+of one word, and a drift event sets status bit DRIFT.
+
+A baseline write over APB writes the whole word, with bits 63:32 cleared. The
+records of a tile are defined only after its baseline has been written once
+since power-up.
+
+5.3 Blur detection
+------------------
+
+A frame in which many tiles have no measured edge is plainly out of focus,
+although no tile can update its drift. After the last tile of every completed
+frame, ``z`` is the number of the frame's tiles with ``EDGES = 0``. With a run
+counter ``run`` (0 to 15, cleared by a core reset):
+
+::
+
+  run' = min(run + 1, 15)   if BLUR_TILES > 0 and z >= BLUR_TILES
+       = 0                  otherwise
+  blur event when run' != run and run' = BLUR_FRAMES
+
+A blur event sets status bit BLUR. An abandoned frame leaves ``run`` unchanged.
+
+5.4 Records
+-----------
+
+Each tile sends a report of three records on ``rec_data``, in the order R0,
+R1, R2. Reports leave in the order in which tiles finish, which is tile row by
+tile row and column 0 first. The record layouts are given in the following
+table.
+
+====== ======== ================================================
+Record Bits     Field
+====== ======== ================================================
+R0     63:62    kind, 0
+R0     61       EVENT (drift event of this tile)
+R0     60       NO_DATA
+R0     59:56    frame number modulo 16
+R0     55:52    tile row
+R0     51:47    tile column
+R0     46       0
+R0     45:32    EDGES
+R0     31:16    MEAN_W
+R0     15:0     SHARP
+R1     63:0     ``{R_3, R_2, R_1, R_0}``
+R2     63:62    kind, 2
+R2     61:48    0
+R2     47:32    DRIFT_W (new value, or the kept one with NO_DATA)
+R2     31:16    DRIFT_S
+R2     15:0     R_4
+====== ======== ================================================
+
+The frame number counts accepted start-of-frame pairs after a core reset,
+from 0.
+
+Reports wait in a record FIFO of 32 records. A report is written only if three
+places are free. Otherwise the whole report is dropped and status bit
+OVERFLOW is set, so the sink never sees a partial report.
+
+6 Pipeline, stall and drain
+===========================
+
+6.1 Advance enable
+------------------
+
+The registered ``pix_valid`` of an accepted pair is the advance enable. Every
+pipeline register from the pin registers to the tile accumulator, every line
+buffer and tile-sum SRAM enable and every accumulator loads only in a cycle
+in which the advance enable is high. Tile statistics, the record FIFO, the
+output stage and the APB side run every cycle.
+
+6.2 Latency
+-----------
+
+The window register holds 9 rows of 10 pixels. When it holds the window of
+pair ``n`` of centre line ``y``, lane 0 is at column 4 and lane 1 at column 5,
+and the newest column pair (columns 8 and 9) is pair ``n + 2`` of line
+``y + 4``. Every unit that reads the window (gradient unit, band filters, edge
+lanes) has exactly ``L = 20`` register stages after the window register, all
+loaded by the advance enable, so all measures of one pair reach the tile
+accumulator together, 20 advances after their window.
+
+6.3 Drain
+---------
+
+After the last pair of a frame the pipeline advances in every cycle for
+exactly ``D = 40`` cycles. This moves the last pair into the window, through
+``L`` and through the final spill of the last tile. Each stage carries a
+measure tag, so drain bubbles are never summed.
+
+6.4 Frame gap and errors
+------------------------
+
+The next start of frame must come at least 128 cycles after the last pair of
+a completed frame (if the last pair is accepted at edge ``t``, the next
+``pix_sof`` pair at edge ``t + 128`` or later). This covers ``D``, the last
+tile's statistics (at most 48 cycles) and a margin, so the back end and tile
+statistics are idle at every start of frame that follows a completed frame.
+
+The input stage is in one of three states. After a core reset it is idle.
+The outcome of each input case is given in the following table.
+
+=============================== ====================== ==========================================
+State                           Pair                   Outcome
+=============================== ====================== ==========================================
+idle                            ``pix_sof``, no gap    frame starts
+idle                            within 127 cycles of   ignored, ERR_GAP
+                                a completed frame
+idle                            no ``pix_sof``         ignored, ERR_GAP
+in frame                        expected               taken; the last pair completes the frame
+in frame                        ``pix_sof``            ERR_SOF, frame abandoned, new frame starts
+in frame                        ``pix_sol`` not at     ERR_LINE, frame abandoned, pair ignored,
+                                pair 0, or pair 0      state becomes *discarding*
+                                without ``pix_sol``
+discarding                      no ``pix_sof``         ignored, no error
+discarding                      ``pix_sof``            frame starts
+=============================== ====================== ==========================================
+
+An abandoned frame clears the measure tags in flight and the working sums.
+Tiles whose final sums were already handed to tile statistics finish
+normally, send their reports and update their drift with the configuration of
+their own frame. No other tile of the abandoned frame sends a report, and the
+frame does not count for blur detection. A tile row is reported in full when
+the abandon comes at least one whole input line after line ``96 t + 100`` of
+that row's frame (the line that pushes the row's last measured line through
+the window); a tile row with no line of its last measured line in the window
+produces nothing.
+
+7 Configuration
+===============
+
+7.1 Commit and apply
+--------------------
+
+The APB side holds staging copies of the configuration (section 9 of
+the interface document). A write to COMMIT copies the staging registers into
+a payload register that ``presetn`` does not clear and starts a four-phase
+handshake to the core. The core copies the payload when it sees the request,
+then acknowledges. The copy is applied at the next accepted start of frame.
+Until the handshake has returned to idle on both sides, COMMIT_BUSY is set and
+writes to staging registers or COMMIT end with ``apb_pslverr`` and change
+nothing.
+
+Each tile report is computed with the weights, gain and limits applied at its
+own frame's start, which the tile's job carries from its final spill. The
+blur limits used after a frame are those applied at its start.
+
+7.2 Baseline access
+-------------------
+
+A write to BASE_CMD copies BASE_INDEX, BASE_WDATA and the command into a
+payload register that ``presetn`` does not clear and starts a four-phase
+handshake. The core performs the access in a cycle in which the drift filter
+is not between its read and its write, because the drift filter has
+priority, then acknowledges with the read data held. BASE_BUSY stays set
+until the handshake is idle. When a baseline write and a drift update meet on
+one tile word, the order is free: the result is either the drift update
+followed by the write (drift state zero) or the write followed by an update
+that starts from zero against the new baseline. Hosts rewrite baselines
+between frames.
+
+8 Clocks, resets and crossings
+==============================
+
+8.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+===== ============ ======================== ===================
+Clock Function     Period                   Shift mode
+===== ============ ======================== ===================
+clk   core         7.843 ns (127.5 MHz)     40 ns
+pclk  APB          20 ns (50 MHz), async    40 ns
+===== ============ ======================== ===================
+
+8.2 Resets
+----------
+
+``rst_n`` resets the core. It is sampled by a two-stage synchronizer, so both
+its assertion and its release take effect on ``clk`` edges. Synchronous
+assertion keeps every SRAM input register stable around the clock edge, so a
+reset in the middle of an access can never disturb a baseline word. The reset
+minimum lengths are given in the following table.
+
+======== ======================================= ==================================
+Reset    Minimum low time                        Covers
+======== ======================================= ==================================
+rst_n    8 cycles of clk and 4 cycles of pclk,   synchronizer, core-in-reset flag
+         both clocks running                     seen by the APB side, handshakes
+presetn  4 cycles of pclk and 4 cycles of clk    synchronizer release, handshake
+                                                 request dropped
+======== ======================================= ==================================
+
+``presetn`` asserts asynchronously and is released through a two-stage
+synchronizer. ``test_mode`` bypasses both synchronizers.
+
+A core reset alone clears the pipeline, the working sums, tile statistics,
+the record FIFO and the output stage, drops ``rec_valid``, returns the core's
+copy of the configuration to its defaults, clears the frame number and the
+blur run, and ignores the pixel input. Pairs sampled at the first three
+rising edges of ``clk`` after ``rst_n`` rises are ignored without an error.
+While the core is in reset the APB side reports CORE_RESET, and COMMIT and
+BASE_CMD writes end with ``apb_pslverr``. The baseline store is not cleared.
+
+An APB reset alone returns the APB registers to their defaults and drops
+``irq``. The core keeps its configuration. ``apb_pready`` stays low while the
+APB side is in reset, so an access started in the first cycle after
+``presetn`` rises completes once the release has passed the synchronizer.
+
+8.3 Crossings
+-------------
+
+The crossings between ``pclk`` and ``clk`` are given in the following table.
+Every crossing path has a ``set_max_delay`` of at most one core period.
+
+=================== ============ ===============================================
+Crossing            Direction    Scheme
+=================== ============ ===============================================
+commit              pclk to clk  four-phase request and acknowledge, payload held
+baseline access     pclk to clk  four-phase, payload and read data held
+events              clk to pclk  toggle with return acknowledge, one per event
+core-in-reset flag  clk to pclk  two-stage synchronizer
+=================== ============ ===============================================
+
+Each event source in the core has a pending bit. A new toggle is sent only
+when the previous one has been acknowledged through the return synchronizer,
+and events that arrive in between merge into the pending bit. Two events in
+consecutive cycles therefore always set the status bit. The event
+synchronizers on the APB side have three stages, one more than the
+core-in-reset flag's. The APB side ignores event toggles while the flag is set
+and reloads its last-seen values when either reset ends, so a reset of one
+side never raises a false event. An event whose toggle is in flight when
+either side is reset is lost.
+
+9 Test
+======
+
+Full scan uses 16 chains shifted at 25 MHz. Fifteen chains hold ``clk``
+flip-flops and one holds ``pclk`` flip-flops. No chain mixes clocks or ends on
+a synchronizer's first stage. ``scan_en`` opens every clock gate, and
+``test_mode`` bypasses both reset synchronizers and holds every SRAM enable
+low. Flip-flops become ``sg13g2_sdfrbpq_1`` after the floorplan, and the
+chains are stitched by location after global placement.
+
+10 Physical design
+==================
+
+10.1 Floorplan
+--------------
+
+The outline is a 4:1 rectangle. Utilization is (standard-cell area + macro
+area) / core area, 62% on the frozen netlist, with every flip-flop counted as
+its scan flip-flop. The first floorplan is about 4400 x 1100 um and is derived
+again at RTL freeze. Data flows from east to west. The zones, from west to
+east, are given in the following table.
+
+========== ============== ====================================================
+Zone       x (um)         Contents
+========== ============== ====================================================
+Tile       0 to 850       APB registers, tile accumulator, tile statistics,
+                          baseline macro, both 64x64 macros, result pins south
+Consumers  850 to 2730    band filters, gradient unit, edge lanes, window
+Line       2730 to 4400   two columns of four 512x64 macros, pixel input band
+buffers                   of about 160 um along the north edge
+========== ============== ====================================================
+
+The macro sizes are 784.48 x 191.34 um (512x64) and 784.48 x 64.36 um (64x64).
+The macro area is 9 x 0.1501 + 2 x 0.0505 = 1.452 mm2.
+
+10.2 Power
+----------
+
+The block uses Metal1 to TopMetal1. Cell rows use Metal1 rails joined to
+vertical TopMetal1 straps, which are the block's supply pins. Metal5 stripes
+cross every SRAM's Metal4 supply pins. The static IR drop limit is 3% per
+rail.
+
+11 Units
+========
+
+11.1 Hierarchy
+--------------
+
+The units are listed in data-flow order in the following table. Every unit
+is one module in one file under ``rtl/``.
+
+================== ===================== ==========================================================
+Instance           Module                Contents
+================== ===================== ==========================================================
+u_pixel_input      pixel_input           pin registers, position counters, frame state, drain,
+                                         advance enable and its copies, error events
+u_line_buffer      line_buffer           8 x sram_512x64, read and write slots, row rotation
+u_window           window                9 x 10 pixel window register and its measure tag
+u_gradient         gradient              Sobel and gradient energy of both lanes, and the
+                                         gradients that the edge lanes need
+u_band[b]          band_filter           one band, b = 0 .. BAND_COUNT - 1
+u_edge[l]          edge_lane             one lane, l = 0, 1
+u_tile_accumulator tile_accumulator      tag delay line, working sums, 2 x sram_64x64, jobs
+u_tile_statistics  tile_statistics       dividers, sharpness, drift over sram_512x64, blur run,
+                                         record FIFO and output stage
+u_apb_registers    apb_registers         APB slave, staging, payloads, handshakes, events, irq
+u_core_reset       reset_sync            rst_n synchronizer, synchronous assertion
+u_apb_reset        reset_sync            presetn synchronizer, asynchronous assertion
+================== ===================== ==========================================================
+
+The wrappers are ``sram_512x64``, ``sram_64x64`` (the kit macros, ``A_DLY``
+tied high, BIST inputs inactive, enable forced low by ``test_mode``),
+``clock_gate`` (``sg13g2_slgcp_1``, test enable ``scan_en``), ``sync_bit``
+(two or three ``clk``-edge stages, parameter ``STAGES``) and ``reset_sync``.
+
+11.2 Advance enable copies
+--------------------------
+
+``pixel_input`` drives six copies of the advance enable from six registers,
+each loaded from the same next-state value. The registers are named
+``adv_copy_q[0]`` to ``adv_copy_q[5]`` and are kept through synthesis. The
+copies serve the regions in the following table.
+
+===== =====================================
+Copy  Loads
+===== =====================================
+0     line_buffer (SRAM enables, slots)
+1     window
+2     gradient
+3     band_filter (all bands)
+4     edge_lane (both lanes)
+5     tile_accumulator (and its SRAM enables)
+===== =====================================
+
+Each region's pipeline registers are clocked through its own ``clock_gate``
+instances enabled by its copy.
+
+11.3 Window interface
+---------------------
+
+The window cluster (``pixel_input``, ``line_buffer``, ``window``) hands the
+following signals to the consumers. All change only on an advance.
+
+=============== ====== =========================================================
+Signal          Bits   Meaning
+=============== ====== =========================================================
+win_pixels      1440   pixel of row r (line y - 4 + r), column c (x - 4 + c) at
+                       bits ``16 (10 r + c) + 15 : 16 (10 r + c)``
+win_meas        1      the centre pair is measured and of a live frame
+win_pair        10     pair index n of lane 0 (x = 2n)
+win_line        11     centre line y
+win_frame       4      frame number modulo 16
+frame_abandon   1      one-cycle pulse when a frame is abandoned
+=============== ====== =========================================================
+
+11.4 Measures into the tile accumulator
+---------------------------------------
+
+Each consumer drives its results from its twentieth register stage after the
+window register. The signals are given in the following table, one set per
+lane (suffix 0 or 1).
+
+=============== ====== ===================================================
+Signal          Bits   Source
+=============== ====== ===================================================
+grad_energy     24     gradient, ``Eg``
+band_energy     23     band_filter b, ``Eb`` (zero above BAND_COUNT)
+edge_hit        1      edge_lane, measured edge
+edge_width      7      edge_lane, ``w`` (zero without a hit)
+=============== ====== ===================================================
+
+11.5 Tile jobs
+--------------
+
+``tile_accumulator`` hands each tile's final sums to ``tile_statistics`` in
+one cycle, as ``job_valid`` with ``job_sums[265:0]`` (section 4.1 layout),
+``job_row``, ``job_col``, ``job_frame`` and ``job_last`` (last tile of the
+frame). ``tile_statistics`` holds one job in its input buffer, together with
+the applied weights, gain, drift limits and blur limits, and finishes every
+job within 48 cycles.
+
+11.6 Configuration inside the core
+----------------------------------
+
+``apb_registers`` keeps the core's committed copy and the applied copy of the
+configuration in the ``clk`` domain. ``pixel_input`` raises ``config_apply``
+in the cycle in which it accepts a start-of-frame pair and reads the frame
+size from the committed copy in that cycle. Every other unit reads the
+applied copy, which changes on the following edge.

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# fescue_dfm.limits.toml : sign-off limits of the Fescue-DFM block
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 220000              # ceiling, twice the planned 110,000 cells
+
+[limits]
+ir_drop_pct = 3             # static drop per rail
+
+[routing]
+top_layer        = "TopMetal1"   # TopMetal2 belongs to the chip grid
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 7.843        # bound on every crossing, one core period
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 7.843      # 127.5 MHz pixel clock
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name           = ["pclk"]
+modes          = ["func"]
+period_ns      = 20.0       # 50 MHz APB clock
+uncertainty_ns = [0.05, 0.6]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+period_ns      = 40.0       # 25 MHz scan shift
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name           = ["pclk"]
+modes          = ["shift"]
+period_ns      = 40.0       # 25 MHz scan shift
+uncertainty_ns = [0.05, 0.6]
+
+# ------------------------------------------------------------------------------
+# Ports in functional mode
+# ------------------------------------------------------------------------------
+
+# Pixel input, north edge
+[[timing.port]]
+name     = ["pix_*"]
+modes    = ["func"]
+input_ns = [0.0, 3.1]
+driver   = "sg13g2_buf_4"
+
+# Result port, south edge
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# APB and interrupt, west edge, from across the die
+[[timing.port]]
+name      = ["apb_*", "irq"]
+modes     = ["func"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
+
+# Every other port in every mode
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Sustained throughput from the workload run of the testbench
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min    = 2.0

@@ -193,7 +193,7 @@ def step_chart(width, height, box_widths, seed, low=700.0, high=2900.0):
     """Bars with vertical edges above and horizontal edges below the middle.
 
     Tile column c is blurred by a box of box_widths[c % len(box_widths)]
-    pixels, so its 10-90% edge width is 0.8 times that.
+    pixels. An odd box width b gives a 10-90% edge width of 0.8 b.
     """
     rng = np.random.default_rng(seed)
     period = 24

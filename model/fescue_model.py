@@ -773,18 +773,19 @@ class FescueModel:
 
     # Pixel input
 
-    def send_segment(self, words, gap=0):
+    def send_segment(self, words, gap=0, continued=False):
         """Feed one segment of pair words.
 
         gap 0 starts at least MIN_FRAME_GAP cycles after the previous
         segment, 1 exactly MIN_FRAME_GAP cycles and 2 in the next cycle.
-        Pairs inside a segment may be spread by idle cycles.
+        Pairs inside a segment may be spread by idle cycles. A continued
+        segment carries on the previous one without a gap of its own.
         """
         words = [int(w) for w in words]
         for position, word in enumerate(words):
             if self.since_complete is not None:
                 distance, exact = self.since_complete
-                if position > 0:
+                if position > 0 or continued:
                     self.since_complete = (distance + 1, False)
                 elif gap == 2:
                     self.since_complete = (distance + 1, exact)

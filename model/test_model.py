@@ -141,8 +141,7 @@ def test_band_floor_and_clamp():
         result = fm.pixel_measures(window, np.zeros_like(window), cfg)
         assert result["band_outputs"][0] == expected
 
-    # One lit pixel through k0 alone, then k1 alone, where floor and
-    # truncation toward zero differ
+    # One lit pixel, where floor and truncation toward zero differ
     luma = np.zeros((9, 9), dtype=np.int64)
     luma[4, 4] = 600
     for k0, k1, centre, beside in ((100, -3, 22, -1), (-100, 3, 23, -1)):

@@ -297,7 +297,8 @@ counter ``run`` (0 to 15, cleared by a core reset):
        = 0                  otherwise
   blur event when run' != run and run' = BLUR_FRAMES
 
-A blur event sets status bit BLUR. An abandoned frame leaves ``run`` unchanged.
+A blur event sets status bit BLUR. BLUR_FRAMES = 0 never raises one. An
+abandoned frame leaves ``run`` unchanged.
 
 5.4 Records
 -----------

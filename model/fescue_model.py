@@ -657,7 +657,7 @@ def blur_update(run, zero_tiles, blur_tiles, blur_frames):
         new_run = min(run + 1, 15)
     else:
         new_run = 0
-    return new_run, (new_run != run and new_run == blur_frames)
+    return new_run, (blur_frames > 0 and new_run != run and new_run == blur_frames)
 
 
 def tile_index(row, col):

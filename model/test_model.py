@@ -325,7 +325,7 @@ def test_blur_rule():
     assert fm.blur_update(14, 9, 6, 15) == (15, True)
     assert fm.blur_update(15, 9, 6, 15) == (15, False)
     assert fm.blur_update(0, 2, 6, 0) == (0, False)
-    assert fm.blur_update(1, 0, 1, 0) == (0, True)
+    assert fm.blur_update(1, 0, 1, 0) == (0, False)
 
 
 # ----------------------------------------------------------------------------

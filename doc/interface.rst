@@ -9,8 +9,10 @@ Fescue-DFM interface
 1 Ports
 =======
 
-Every output is driven by a register. Every input except ``rec_ready`` is
-captured in a register placed at its pin. The ports are given in the
+Every output is driven by a register. The pixel and APB inputs are captured
+in registers placed at their pins. ``rec_ready`` goes straight to the output
+stage's load enable, ``rst_n`` and ``presetn`` go to their synchronizers, and
+the clocks and test inputs have no pin register. The ports are given in the
 following table.
 
 =============== ===== ====== ===== ===========================================
@@ -66,7 +68,8 @@ that were accepted are never reordered or torn.
 4 APB transfers
 ===============
 
-Every transfer takes exactly one wait state. ``apb_pready`` is low in the
+Every transfer takes exactly one wait state, except the first after an APB
+reset (specification, section 8.2). ``apb_pready`` is low in the
 first cycle of the access phase and high in the second, with ``apb_prdata``
 and ``apb_pslverr`` valid. Reads have no side effects. An access to an
 address that is not in the register map reads zero and ends with
@@ -108,8 +111,10 @@ Offset Name            Access Content
 
 Registers marked S are staging registers, copied to the core by a commit.
 Fields not listed read as zero and ignore writes. The band registers of bands
-at or above BAND_COUNT read as zero, ignore writes and do not raise
-``apb_pslverr``.
+at or above BAND_COUNT read as zero and ignore writes. They raise
+``apb_pslverr`` only under the rule for staging writes while COMMIT_BUSY. A
+write to COMMIT with bit 0 clear, or to BASE_CMD with bits 1:0 clear, does
+nothing and ends without an error.
 
 The reset values are given in the following table. The core's own copy
 returns to the same values on a core reset.

@@ -329,12 +329,16 @@ R2     31:16    DRIFT_S
 R2     15:0     R_4
 ====== ======== ================================================
 
-The frame number counts accepted start-of-frame pairs after a core reset,
-from 0.
+The first frame after a core reset is frame 0, and each accepted
+start-of-frame pair after it adds one.
 
-Reports wait in a record FIFO of 32 records. A report is written only if three
-places are free. Otherwise the whole report is dropped and status bit
-OVERFLOW is set, so the sink never sees a partial report.
+Reports wait in a record FIFO of 32 records, not counting the two registers
+of the output stage, which take records from the FIFO whenever they have
+room. A report is written only if three places of the FIFO are free.
+Otherwise the whole report is dropped and status bit OVERFLOW is set, so the
+sink never sees a partial report. A core reset discards the rest of a
+report being transferred, and the sink restarts its record count at a core
+reset because R1 has no kind field.
 
 6 Pipeline, stall and drain
 ===========================
@@ -342,11 +346,18 @@ OVERFLOW is set, so the sink never sees a partial report.
 6.1 Advance enable
 ------------------
 
-The registered ``pix_valid`` of an accepted pair is the advance enable. Every
-pipeline register from the pin registers to the tile accumulator, every line
-buffer and tile-sum SRAM enable and every accumulator loads only in a cycle
-in which the advance enable is high. Tile statistics, the record FIFO, the
-output stage and the APB side run every cycle.
+The pin registers load in every cycle. The registered ``pix_valid`` of an
+accepted pair is the advance enable. Every pipeline register after the pin
+registers up to the tile accumulator, every line-buffer and tile-sum SRAM
+enable and every accumulator loads only in a cycle in which the advance
+enable is high. The input stage's own state, tile statistics, the record
+FIFO, the output stage and the APB side run every cycle.
+
+Signals that pass from the advancing part to a part that runs every cycle are
+one-cycle pulses made in an advance cycle (``job_valid``). Signals that pass
+the other way are held until they have acted in an advance cycle
+(``frame_abandon`` stays high from the abandoning pair up to and including
+the next advance, and every unit applies it in that advance).
 
 6.2 Latency
 -----------
@@ -358,6 +369,14 @@ and the newest column pair (columns 8 and 9) is pair ``n + 2`` of line
 lanes) has exactly ``L = 20`` register stages after the window register, all
 loaded by the advance enable, so all measures of one pair reach the tile
 accumulator together, 20 advances after their window.
+
+Read data of every SRAM (line buffers, tile sums, baseline store) is
+captured in a register placed at the macro's pins with no logic before it.
+At the slow corner the 512x64 read data comes about 6.9 ns after the clock
+with derate, which leaves 7.843 - 0.24 - 6.9 = 0.7 ns for the wire and the
+capture register's setup. The window and the working sums load from these
+capture registers one advance later, and the SRAM clock pins are clocked 0.2
+to 0.3 ns ahead of their capture registers by the clock tree.
 
 6.3 Drain
 ---------
@@ -373,7 +392,7 @@ measure tag, so drain bubbles are never summed.
 The next start of frame must come at least 128 cycles after the last pair of
 a completed frame (if the last pair is accepted at edge ``t``, the next
 ``pix_sof`` pair at edge ``t + 128`` or later). This covers ``D``, the last
-tile's statistics (at most 48 cycles) and a margin, so the back end and tile
+tile's statistics (at most 46 cycles) and a margin, so the back end and tile
 statistics are idle at every start of frame that follows a completed frame.
 
 The input stage is in one of three states. After a core reset it is idle.
@@ -480,12 +499,18 @@ copy of the configuration to its defaults, clears the frame number and the
 blur run, and ignores the pixel input. Pairs sampled at the first three
 rising edges of ``clk`` after ``rst_n`` rises are ignored without an error.
 While the core is in reset the APB side reports CORE_RESET, and COMMIT and
-BASE_CMD writes end with ``apb_pslverr``. The baseline store is not cleared.
+BASE_CMD writes end with ``apb_pslverr``. A COMMIT or BASE_CMD accepted just
+before CORE_RESET becomes visible waits and is performed after the core's
+reset ends. A core reset during a commit handshake leaves the core's copy
+either at its defaults or at the payload, so the host commits again after
+every core reset. The baseline store is not cleared.
 
 An APB reset alone returns the APB registers to their defaults and drops
 ``irq``. The core keeps its configuration. ``apb_pready`` stays low while the
-APB side is in reset, so an access started in the first cycle after
-``presetn`` rises completes once the release has passed the synchronizer.
+APB side is in reset. An access whose setup phase falls in the first two
+``pclk`` cycles after ``presetn`` rises is started from its access phase once
+the release has passed the synchronizer, and ends with two or three wait
+states. Every other access has exactly one.
 
 8.3 Crossings
 -------------
@@ -498,19 +523,22 @@ Crossing            Direction    Scheme
 =================== ============ ===============================================
 commit              pclk to clk  four-phase request and acknowledge, payload held
 baseline access     pclk to clk  four-phase, payload and read data held
-events              clk to pclk  toggle with return acknowledge, one per event
+events              clk to pclk  four-phase request and acknowledge, one per event
 core-in-reset flag  clk to pclk  two-stage synchronizer
 =================== ============ ===============================================
 
-Each event source in the core has a pending bit. A new toggle is sent only
-when the previous one has been acknowledged through the return synchronizer,
-and events that arrive in between merge into the pending bit. Two events in
-consecutive cycles therefore always set the status bit. The event
-synchronizers on the APB side have three stages, one more than the
-core-in-reset flag's. The APB side ignores event toggles while the flag is set
-and reloads its last-seen values when either reset ends, so a reset of one
-side never raises a false event. An event whose toggle is in flight when
-either side is reset is lost.
+Each event source in the core has a pending bit and a request. The request
+rises when the event is pending and the synchronized acknowledge is low, and
+falls when the acknowledge is seen high. Events that arrive meanwhile merge
+into the pending bit, so two events in consecutive cycles always set the
+status bit. The APB side sets the status bit on a rising edge of the
+synchronized request only, and answers with the acknowledge. A core reset
+clears the request, which is a falling edge and never counts. While the APB
+side is in reset its last-seen request follows the synchronized request, so
+a request that is already high when ``presetn`` ends is not counted again.
+A reset of either side therefore never raises a false event. An event
+whose request is high when the APB side is reset is lost, and one that is
+pending but not yet requested when the core is reset is lost.
 
 9 Test
 ======
@@ -648,11 +676,14 @@ edge_width      7      edge_lane, ``w`` (zero without a hit)
 --------------
 
 ``tile_accumulator`` hands each tile's final sums to ``tile_statistics`` in
-one cycle, as ``job_valid`` with ``job_sums[265:0]`` (section 4.1 layout),
-``job_row``, ``job_col``, ``job_frame`` and ``job_last`` (last tile of the
-frame). ``tile_statistics`` holds one job in its input buffer, together with
-the applied weights, gain, drift limits and blur limits, and finishes every
-job within 48 cycles.
+the advance that adds the tile's last measured pair of the tile row's last
+measured line, as a one-cycle ``job_valid`` with ``job_sums[265:0]`` (section
+4.1 layout), ``job_row``, ``job_col``, ``job_frame`` and ``job_last`` (last
+tile of the frame). The first and the last tile of a line have 46 measured
+pairs and the others 48, so jobs can come 46 cycles apart. ``tile_statistics``
+takes a new job into its input buffer while it works on the previous one,
+together with the applied weights, gain, drift limits and blur limits, and
+finishes every job within 46 cycles of taking it from the buffer.
 
 11.6 Configuration inside the core
 ----------------------------------

@@ -69,9 +69,11 @@ testbench run or flow run that covers it. Runs are named as in
      - A reset of one side alone makes a toggle synchronizer report a
        false event.
      - high
-     - Edges are ignored while the core-in-reset flag is set, the event
-       synchronizers are one stage longer than the flag's, and the
-       last-seen values are reloaded when either reset ends.
+     - Events cross by a four-phase request and acknowledge. Only a rising
+       request counts, a core reset only lowers the request, and the APB
+       side's last-seen request follows the synchronizer during its own
+       reset (specification 8.3, which replaces the plan's masked toggles
+       after review T4).
      - ``test=resets``
    * - R8
      - The unit estimates summed to 123k cells, and utilization was taken
@@ -143,3 +145,97 @@ architecture and are part of the specification.
        configuration carried in their job. Only the other tiles are
        abandoned (specification 6.4 and 7.1).
      - ``test=errors``
+
+3 Review of the specification
+=============================
+
+An independent review of the specification, given only the requirements and
+the specification, found the cases below. Each was settled in the
+specification before the units were finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Line-buffer read data used by logic in the same cycle leaves about
+       0.5 ns after the derated 6.9 ns access, less than the clock skew.
+     - high
+     - Every SRAM output is captured at the macro pins with no logic before
+       the register, and the SRAM clocks are placed 0.2 to 0.3 ns early
+       (specification 6.2).
+     - SRAM read paths in placed and signed-off timing
+   * - T2
+     - A one-cycle ``frame_abandon`` in a cycle without advance never reaches
+       the gated tag registers, and a ``job_valid`` held through a stall is
+       taken twice.
+     - high
+     - ``frame_abandon`` is held until it has acted in an advance, and
+       ``job_valid`` is a one-cycle pulse (specification 6.1).
+     - ``test=errors``, ``test=gaps``
+   * - T3
+     - The last tile of a line has 46 measured pairs, so its job follows the
+       previous one by 46 cycles, not 48.
+     - high
+     - Tile statistics buffers one job while it works and finishes every job
+       within 46 cycles (specification 11.5).
+     - ``test=wide``
+   * - T4
+     - Masked event toggles race the core-in-reset flag at a core reset, and
+       reset synchronizer stages give a false event after an APB reset.
+     - medium
+     - Four-phase event handshake counted on rising requests only
+       (specification 8.3).
+     - ``test=resets``
+   * - T5
+     - A COMMIT accepted before CORE_RESET is visible has no single outcome.
+     - medium
+     - It waits and is performed after the core's reset. The host commits
+       again after every core reset (specification 8.2).
+     - ``test=resets``
+   * - T6
+     - An access whose setup phase falls inside the APB reset release can
+       hang the bus.
+     - medium
+     - Such an access is started from its access phase and ends with two or
+       three wait states (specification 8.2).
+     - ``test=resets``
+   * - T7
+     - The record FIFO reads as 32 or 33 places.
+     - medium
+     - 32 places, not counting the output stage (specification 5.4).
+     - ``test=ready``
+   * - T8
+     - A core reset tears a report, and R1 has no kind field.
+     - low
+     - The sink restarts its record count at a core reset (specification
+       5.4).
+     - ``test=resets``
+   * - T9
+     - The rule that every input has a pin register would register
+       ``presetn`` and ``scan_en``.
+     - low
+     - The exceptions are listed (interface, section 1).
+     - scan shift simulation
+   * - T10
+     - The first frame number after reset reads as 0 or 1.
+     - low
+     - The first frame is frame 0 (specification 5.4).
+     - ``test=basic``
+   * - T11
+     - Band registers above BAND_COUNT while COMMIT_BUSY, and command writes
+       with no command bit, had two outcomes.
+     - low
+     - One rule for each (interface, section 5.1).
+     - ``test=basic``, ``test=commit``
+   * - T12
+     - Read literally, the advance rule stops the pin registers and
+       deadlocks after one gap.
+     - low
+     - The pin registers load every cycle (specification 6.1).
+     - ``test=gaps``

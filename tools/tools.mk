@@ -1,0 +1,50 @@
+# ==============================================================================
+# tools.mk : tool commands of the flow
+# ==============================================================================
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+SIM_TOOL   := poppy
+EQUIV_TOOL := eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call run_synth,OUT_DIR,FILE_LIST,LOG)
+run_synth = env SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILE_LIST=$(2) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(SC_LEF) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(3) 2>&1
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call run_sim,FILE_LIST,TOP,SEED,LOG)
+run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The reference drops the scan outputs, which the RTL ties low and the layout
+# drives from the chains. scan_en is held low in the job, so the scan muxes
+# pass functional data.
+# $(call run_reference,OUT_FILE,LOG)
+run_reference = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	--remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
+
+# $(call run_equiv,WORK_DIR,LOG): the job and its inputs lie in WORK_DIR/in.
+run_equiv = cd $(1) && $(EQUIV_TOOL) --config in/job.yaml > $(2) 2>&1
+
+# $(call write_equiv_job,JOB_FILE)
+write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIB@|$(firstword $(SLOW_LIB_FILES))|g' \
+	-e 's|@THREADS@|$(THREADS)|g' tools/equiv.yaml > $(1)

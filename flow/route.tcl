@@ -1,0 +1,39 @@
+# ==============================================================================
+# route.tcl : global and detailed routing
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_cts
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Metal2 is the crowded layer under the cell pins, so it gives up most of its
+# capacity to keep detailed routing fast.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+global_route -congestion_report_file [file join $reports_dir 6_congestion.rpt] -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file [file join $reports_dir 6_congestion.rpt]
+
+estimate_parasitics -global_routing
+report_stage_timing 6_groute
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc [file join $reports_dir 6_route.drc.rpt] \
+    -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64
+
+save_stage 6_route

@@ -1,0 +1,69 @@
+# ==============================================================================
+# setup.tcl : libraries, corners and wire models for every stage
+# ==============================================================================
+
+set design       $env(DESIGN_NAME)
+set results_dir  $env(RESULTS_DIR)
+set reports_dir  $env(REPORTS_DIR)
+set platform_dir $env(PLATFORM_DIR)
+file mkdir $results_dir $reports_dir
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach lef $env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+# Setup is closed at the slow corner and hold at both.
+define_corners slow fast
+foreach lib $env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+
+# ------------------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------------------
+
+proc stage_path {name extension} {
+    return [file join $::results_dir "$name.$extension"]
+}
+
+# Reads a saved stage together with the constraints of the main mode.
+proc load_stage {name} {
+    read_db [stage_path $name odb]
+    read_sdc $::env(SDC_FILE)
+    load_settings
+}
+
+proc load_settings {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_max_fanout 8 [current_design]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc save_stage {name} {
+    write_db  [stage_path $name odb]
+    write_def [stage_path $name def]
+}
+
+proc report_stage_timing {name} {
+    set report [file join $::reports_dir "$name.timing.rpt"]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 -corner slow > $report
+    report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast >> $report
+    set summary [file join $::reports_dir "$name.summary.rpt"]
+    report_wns -digits 3 > $summary
+    report_tns -digits 3 >> $summary
+    report_worst_slack -min -digits 3 >> $summary
+    report_design_area >> $summary
+    puts [exec cat $summary]
+}

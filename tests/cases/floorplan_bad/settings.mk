@@ -1,0 +1,3 @@
+MIN_ROUTING_LAYER       := Metal2
+MIN_CLOCK_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER       := TopMetal2

@@ -1,0 +1,523 @@
+// ============================================================================
+// edge_lane.sv : edge qualification and 10-90% width of one lane
+// ============================================================================
+
+module edge_lane #(
+    parameter int LANE = 0
+) (
+    input  logic          clk,
+    input  logic          core_rst_n,
+    input  logic          advance,
+    input  logic          scan_en,
+    input  logic [1439:0] win_pixels,
+    input  logic [44:0]   sobel_gx,
+    input  logic [44:0]   sobel_gy,
+    input  logic [14:0]   edge_threshold,
+    input  logic [7:0]    offset_limit,
+    output logic          edge_hit,
+    output logic [6:0]    edge_width
+);
+
+    localparam int CENTRE = 4 + LANE;
+
+    logic pipeline_clk;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Restoring divide step
+    // ------------------------------------------------------------------------
+
+    // Returns {quotient bit, remainder}. The remainder must be below the
+    // divisor on entry and stays below it.
+    function automatic logic [16:0] divide_step(
+        input logic [15:0] remainder,
+        input logic [15:0] divisor
+    );
+        logic [16:0] doubled;
+        logic [16:0] trial;
+        doubled = {remainder, 1'b0};
+        trial   = doubled - {1'b0, divisor};
+        if (trial[16]) begin
+            divide_step = {1'b0, doubled[15:0]};
+        end else begin
+            divide_step = {1'b1, trial[15:0]};
+        end
+    endfunction
+
+    function automatic logic [13:0] magnitude(input logic signed [14:0] value);
+        logic [13:0] negated;
+        negated = 14'(-value);
+        if (value[14]) begin
+            magnitude = negated;
+        end else begin
+            magnitude = value[13:0];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Applied configuration
+    // ------------------------------------------------------------------------
+
+    logic [14:0] threshold;
+    logic [7:0]  limit;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            threshold <= 15'd512;
+            limit     <= 8'd16;
+        end else begin
+            threshold <= edge_threshold;
+            limit     <= offset_limit;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window taps
+    // ------------------------------------------------------------------------
+
+    logic [11:0] row_taps [9];
+    logic [11:0] column_taps [9];
+    logic        bad_taps;
+
+    always_comb begin
+        for (int k = 0; k < 9; k++) begin
+            row_taps[k]    = win_pixels[16 * (40 + CENTRE - 4 + k) +: 12];
+            column_taps[k] = win_pixels[16 * (10 * k + CENTRE) +: 12];
+        end
+        bad_taps = 1'b0;
+        for (int r = 3; r <= 5; r++) begin
+            for (int c = CENTRE - 1; c <= CENTRE + 1; c++) begin
+                bad_taps = bad_taps | win_pixels[16 * (10 * r + c) + 12];
+                bad_taps = bad_taps | win_pixels[16 * (10 * r + c) + 13];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 1 to 3: profiles wait for the gradients
+    // ------------------------------------------------------------------------
+
+    logic [11:0] row_profile [3][9];
+    logic [11:0] column_profile [3][9];
+    logic        bad_near [3];
+
+    always_ff @(posedge pipeline_clk) begin
+        row_profile[0]    <= row_taps;
+        column_profile[0] <= column_taps;
+        bad_near[0]       <= bad_taps;
+        for (int s = 1; s < 3; s++) begin
+            row_profile[s]    <= row_profile[s - 1];
+            column_profile[s] <= column_profile[s - 1];
+            bad_near[s]       <= bad_near[s - 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: gradient magnitudes
+    // ------------------------------------------------------------------------
+
+    logic signed [14:0] gx_before;
+    logic signed [14:0] gx_centre;
+    logic signed [14:0] gx_after;
+    logic signed [14:0] gy_before;
+    logic signed [14:0] gy_centre;
+    logic signed [14:0] gy_after;
+
+    assign gx_before = sobel_gx[14:0];
+    assign gx_centre = sobel_gx[29:15];
+    assign gx_after  = sobel_gx[44:30];
+    assign gy_before = sobel_gy[14:0];
+    assign gy_centre = sobel_gy[29:15];
+    assign gy_after  = sobel_gy[44:30];
+
+    logic [13:0] ax_before;
+    logic [13:0] ax_centre;
+    logic [13:0] ax_after;
+    logic [13:0] ay_before;
+    logic [13:0] ay_centre;
+    logic [13:0] ay_after;
+
+    always_ff @(posedge pipeline_clk) begin
+        ax_before <= magnitude(gx_before);
+        ax_centre <= magnitude(gx_centre);
+        ax_after  <= magnitude(gx_after);
+        ay_before <= magnitude(gy_before);
+        ay_centre <= magnitude(gy_centre);
+        ay_after  <= magnitude(gy_after);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: orientation class and profile choice
+    // ------------------------------------------------------------------------
+
+    logic        class_h;
+    logic        class_v;
+
+    assign class_h = {1'b0, ax_centre} >= {ay_centre, 1'b0};
+    assign class_v = {1'b0, ay_centre} >= {ax_centre, 1'b0};
+
+    logic        oriented;
+    logic        bad_centre;
+    logic [13:0] m_minus;
+    logic [13:0] m_centre;
+    logic [13:0] m_plus;
+    logic [11:0] profile [9];
+
+    always_ff @(posedge pipeline_clk) begin
+        oriented   <= class_h | class_v;
+        bad_centre <= bad_near[2];
+        if (class_h) begin
+            m_minus  <= ax_before;
+            m_centre <= ax_centre;
+            m_plus   <= ax_after;
+            profile  <= row_profile[2];
+        end else begin
+            m_minus  <= ay_before;
+            m_centre <= ay_centre;
+            m_plus   <= ay_after;
+            profile  <= column_profile[2];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: suppression, fit operands and profile differences
+    // ------------------------------------------------------------------------
+
+    logic        is_candidate;
+    logic [14:0] plus_minus_difference;
+    logic [13:0] minus_plus_difference;
+    logic [15:0] curvature;
+
+    assign is_candidate = oriented
+                        & ~bad_centre
+                        & ({1'b0, m_centre} >= threshold)
+                        & (m_centre > m_minus)
+                        & (m_centre >= m_plus);
+
+    assign plus_minus_difference = {1'b0, m_plus} - {1'b0, m_minus};
+    assign minus_plus_difference = m_minus - m_plus;
+    assign curvature = {1'b0, m_centre, 1'b0} - {2'b00, m_minus} - {2'b00, m_plus};
+
+    logic               candidate [5:14];
+    logic               slope_negative [5:9];
+    logic [13:0]        slope;
+    logic [15:0]        divisor [5:8];
+    logic signed [12:0] rise_forward [1:8];
+    logic signed [12:0] rise_reverse [1:8];
+
+    always_ff @(posedge pipeline_clk) begin
+        candidate[5]      <= is_candidate;
+        slope_negative[5] <= plus_minus_difference[14];
+        if (plus_minus_difference[14]) begin
+            slope <= minus_plus_difference;
+        end else begin
+            slope <= plus_minus_difference[13:0];
+        end
+        divisor[5] <= curvature;
+        for (int k = 1; k <= 8; k++) begin
+            rise_forward[k] <= signed'({1'b0, profile[k]}) - signed'({1'b0, profile[0]});
+            rise_reverse[k] <= signed'({1'b0, profile[8 - k]}) - signed'({1'b0, profile[8]});
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 6 to 9: parabolic fit, q = floor(8 |n| / d)
+    // ------------------------------------------------------------------------
+
+    // |n| never exceeds d for a candidate, so the first quotient bit is set
+    // only when they are equal and the remainder then enters the usual steps.
+    logic        slope_reaches;
+    logic [15:0] slope_remainder [6:8];
+    logic [3:0]  fit_quotient [6:9];
+
+    assign slope_reaches = {2'b00, slope} >= divisor[5];
+
+    always_ff @(posedge pipeline_clk) begin
+        fit_quotient[6] <= {slope_reaches, 3'b000};
+        if (slope_reaches) begin
+            slope_remainder[6] <= {2'b00, slope} - divisor[5];
+        end else begin
+            slope_remainder[6] <= {2'b00, slope};
+        end
+    end
+
+    logic [16:0] fit_step [7:9];
+
+    always_comb begin
+        for (int s = 7; s <= 9; s++) begin
+            fit_step[s] = divide_step(slope_remainder[s - 1], divisor[s - 1]);
+        end
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+        divisor[6] <= divisor[5];
+        for (int s = 7; s <= 8; s++) begin
+            slope_remainder[s] <= fit_step[s][15:0];
+            divisor[s]         <= divisor[s - 1];
+        end
+        fit_quotient[7] <= {fit_quotient[6][3], fit_step[7][16], 2'b00};
+        fit_quotient[8] <= {fit_quotient[7][3:2], fit_step[8][16], 1'b0};
+        fit_quotient[9] <= {fit_quotient[8][3:1], fit_step[9][16]};
+        for (int s = 6; s <= 9; s++) begin
+            slope_negative[s] <= slope_negative[s - 1];
+        end
+        for (int s = 6; s <= 14; s++) begin
+            candidate[s] <= candidate[s - 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: oriented profile scaled by ten, and both levels
+    // ------------------------------------------------------------------------
+
+    logic               rising_now;
+    logic signed [12:0] rise_now [1:8];
+
+    assign rising_now = ~rise_forward[8][12];
+
+    always_comb begin
+        for (int k = 1; k <= 8; k++) begin
+            if (rising_now) begin
+                rise_now[k] = rise_forward[k];
+            end else begin
+                rise_now[k] = rise_reverse[k];
+            end
+        end
+    end
+
+    logic               rising [6:9];
+    logic               has_span [6:14];
+    logic signed [16:0] scaled [6:7][1:8];
+    logic [15:0]        level10 [6:9];
+    logic [15:0]        level90 [6:9];
+
+    always_ff @(posedge pipeline_clk) begin
+        rising[6]   <= rising_now;
+        has_span[6] <= rise_now[8] != 13'sd0;
+        for (int k = 1; k <= 8; k++) begin
+            scaled[6][k] <= (17'(rise_now[k]) <<< 3) + (17'(rise_now[k]) <<< 1);
+        end
+        level10[6] <= {4'b0000, rise_now[8][11:0]};
+        level90[6] <= {1'b0, rise_now[8][11:0], 3'b000} + {4'b0000, rise_now[8][11:0]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 7: compare every sample with both levels
+    // ------------------------------------------------------------------------
+
+    logic [8:1] above10;
+    logic [8:1] above90;
+
+    always_ff @(posedge pipeline_clk) begin
+        for (int k = 1; k <= 8; k++) begin
+            above10[k] <= scaled[6][k] > signed'({1'b0, level10[6]});
+            above90[k] <= scaled[6][k] > signed'({1'b0, level90[6]});
+        end
+        scaled[7]  <= scaled[6];
+        level10[7] <= level10[6];
+        level90[7] <= level90[6];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 8: first crossing of each level
+    // ------------------------------------------------------------------------
+
+    logic [8:1]         first10;
+    logic [8:1]         first90;
+    logic [2:0]         index10_now;
+    logic [2:0]         index90_now;
+    logic signed [16:0] lower10_now;
+    logic signed [16:0] upper10_now;
+    logic signed [16:0] lower90_now;
+    logic signed [16:0] upper90_now;
+
+    always_comb begin
+        index10_now = 3'd0;
+        index90_now = 3'd0;
+        lower10_now = 17'sd0;
+        upper10_now = 17'sd0;
+        lower90_now = 17'sd0;
+        upper90_now = 17'sd0;
+        for (int k = 1; k <= 8; k++) begin
+            first10[k] = above10[k] & ~|(above10 & 8'((1 << (k - 1)) - 1));
+            first90[k] = above90[k] & ~|(above90 & 8'((1 << (k - 1)) - 1));
+            if (first10[k]) begin
+                index10_now = index10_now | 3'(k - 1);
+                upper10_now = upper10_now | scaled[7][k];
+                if (k > 1) begin
+                    lower10_now = lower10_now | scaled[7][k - 1];
+                end
+            end
+            if (first90[k]) begin
+                index90_now = index90_now | 3'(k - 1);
+                upper90_now = upper90_now | scaled[7][k];
+                if (k > 1) begin
+                    lower90_now = lower90_now | scaled[7][k - 1];
+                end
+            end
+        end
+    end
+
+    logic [2:0]         index10 [8:13];
+    logic [2:0]         index90 [8:13];
+    logic signed [16:0] lower10;
+    logic signed [16:0] upper10;
+    logic signed [16:0] lower90;
+    logic signed [16:0] upper90;
+
+    always_ff @(posedge pipeline_clk) begin
+        index10[8] <= index10_now;
+        index90[8] <= index90_now;
+        lower10    <= lower10_now;
+        upper10    <= upper10_now;
+        lower90    <= lower90_now;
+        upper90    <= upper90_now;
+        level10[8] <= level10[7];
+        level90[8] <= level90[7];
+        for (int s = 9; s <= 13; s++) begin
+            index10[s] <= index10[s - 1];
+            index90[s] <= index90[s - 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 9: interpolation operands
+    // ------------------------------------------------------------------------
+
+    // Only the low 16 bits are kept. For a profile with a span both
+    // differences lie in 0 to 40950, and without one the result is masked.
+    logic [15:0] numerator10;
+    logic [15:0] denominator10;
+    logic [15:0] numerator90;
+    logic [15:0] denominator90;
+
+    assign numerator10   = 16'(signed'({1'b0, level10[8]}) - lower10);
+    assign denominator10 = 16'(upper10 - lower10);
+    assign numerator90   = 16'(signed'({1'b0, level90[8]}) - lower90);
+    assign denominator90 = 16'(upper90 - lower90);
+
+    logic [15:0] remainder10 [9:12];
+    logic [15:0] remainder90 [9:12];
+    logic [15:0] step10_divisor [9:12];
+    logic [15:0] step90_divisor [9:12];
+
+    always_ff @(posedge pipeline_clk) begin
+        remainder10[9]    <= numerator10;
+        remainder90[9]    <= numerator90;
+        step10_divisor[9] <= denominator10;
+        step90_divisor[9] <= denominator90;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 10 to 13: both fractions, floor(16 (L - U[i]) / (U[i+1] - U[i]))
+    // ------------------------------------------------------------------------
+
+    logic [3:0] fraction10 [10:13];
+    logic [3:0] fraction90 [10:13];
+
+    logic [16:0] step10 [10:13];
+    logic [16:0] step90 [10:13];
+
+    always_comb begin
+        for (int s = 10; s <= 13; s++) begin
+            step10[s] = divide_step(remainder10[s - 1], step10_divisor[s - 1]);
+            step90[s] = divide_step(remainder90[s - 1], step90_divisor[s - 1]);
+        end
+    end
+
+    always_ff @(posedge pipeline_clk) begin
+        for (int s = 10; s <= 12; s++) begin
+            remainder10[s]    <= step10[s][15:0];
+            remainder90[s]    <= step90[s][15:0];
+            step10_divisor[s] <= step10_divisor[s - 1];
+            step90_divisor[s] <= step90_divisor[s - 1];
+        end
+        fraction10[10] <= {step10[10][16], 3'b000};
+        fraction90[10] <= {step90[10][16], 3'b000};
+        fraction10[11] <= {fraction10[10][3], step10[11][16], 2'b00};
+        fraction90[11] <= {fraction90[10][3], step90[11][16], 2'b00};
+        fraction10[12] <= {fraction10[11][3:2], step10[12][16], 1'b0};
+        fraction90[12] <= {fraction90[11][3:2], step90[12][16], 1'b0};
+        fraction10[13] <= {fraction10[12][3:1], step10[13][16]};
+        fraction90[13] <= {fraction90[12][3:1], step90[13][16]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 10: fitted peak in the oriented frame, c = 64 + dir * q
+    // ------------------------------------------------------------------------
+
+    logic       peak_left;
+    logic [7:0] peak [10:13];
+
+    assign peak_left = slope_negative[9] ^ ~rising[9];
+
+    always_ff @(posedge pipeline_clk) begin
+        for (int s = 7; s <= 9; s++) begin
+            rising[s] <= rising[s - 1];
+        end
+        for (int s = 7; s <= 14; s++) begin
+            has_span[s] <= has_span[s - 1];
+        end
+        if (peak_left) begin
+            peak[10] <= 8'd64 - {4'b0000, fit_quotient[9]};
+        end else begin
+            peak[10] <= 8'd64 + {4'b0000, fit_quotient[9]};
+        end
+        for (int s = 11; s <= 13; s++) begin
+            peak[s] <= peak[s - 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 14: crossing positions, width and midpoint error
+    // ------------------------------------------------------------------------
+
+    logic [6:0] position10;
+    logic [6:0] position90;
+
+    assign position10 = {index10[13], fraction10[13]};
+    assign position90 = {index90[13], fraction90[13]};
+
+    logic [6:0]        width;
+    logic signed [9:0] midpoint_error;
+
+    always_ff @(posedge pipeline_clk) begin
+        width          <= position90 - position10;
+        midpoint_error <= signed'({3'b000, position10})
+                        + signed'({3'b000, position90})
+                        - signed'({1'b0, peak[13], 1'b0});
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 15: measured edge
+    // ------------------------------------------------------------------------
+
+    logic signed [9:0] error_bound;
+    logic              centred;
+
+    assign error_bound = signed'({1'b0, limit, 1'b0});
+    assign centred     = (midpoint_error <= error_bound) & (midpoint_error >= -error_bound);
+
+    logic [7:0] result [15:20];
+
+    always_ff @(posedge pipeline_clk) begin
+        if (candidate[14] & has_span[14] & centred) begin
+            result[15] <= {1'b1, width};
+        end else begin
+            result[15] <= 8'd0;
+        end
+        for (int s = 16; s <= 20; s++) begin
+            result[s] <= result[s - 1];
+        end
+    end
+
+    assign edge_hit   = result[20][7];
+    assign edge_width = result[20][6:0];
+
+endmodule

@@ -34,6 +34,49 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ------------------------------------------------------------------------------
+
+# Scan ports, idle in functional mode and at a fifth of the period in shift.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+# Functional ports keep their functional budgets while the chains shift.
+[[timing.port]]
+name      = ["pix_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.1]
+
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["apb_*", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -47,21 +90,20 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The register names below follow the unit hierarchy of the specification and
-# are provisional until the RTL of every unit is in place.
+# Source registers as the flattened netlist names them.
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset enters only the two-stage synchronizer u_core_reset"
+reason = "the core reset enters only the two-stage synchronizer u_core_reset, which asserts it on a clk edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
-reason = "the APB reset enters only the two-stage synchronizer u_apb_reset"
+reason = "the APB reset clears u_apb_reset at once and is released through its two stages"
 
 [[crossing]]
 scheme = "other"
@@ -72,38 +114,37 @@ reason = "test mode bypasses both synchronizers, and the resets are held inactiv
 # Handshake requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_registers.commit_request_q", "u_apb_registers.commit_ack_q"]
+from   = ["u_apb_registers.commit_request", "u_apb_registers.commit_acknowledge"]
 reason = "four-phase commit handshake, each direction through a two-stage sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_registers.base_request_q", "u_apb_registers.base_ack_q"]
+from   = ["u_apb_registers.base_pending", "u_tile_statistics.base_acknowledge"]
 reason = "four-phase baseline handshake, each direction through a two-stage sync_bit"
 
 # Events and the core-in-reset flag
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_registers.event_toggle_q", "u_apb_registers.event_ack_q"]
-stages = 3
-reason = "event toggles reach the APB side through three stages, one more than the core-in-reset flag"
+from   = ["u_apb_registers.event_request", "u_apb_registers.event_last_seen"]
+reason = "each event crosses by a four-phase request and acknowledge through two-stage sync_bit instances"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.rst_sync_n"]
-reason = "the core-in-reset flag reaches the APB side through a two-stage sync_bit"
+from   = ["u_core_reset.sync_last_q"]
+reason = "the released core reset reaches the APB side as the core-running flag through u_core_running_sync"
 
 # Held data
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_registers.commit_payload_q"]
+from   = ["u_apb_registers.commit_payload"]
 reason = "configuration payload, held from the commit request until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_registers.base_payload_q"]
+from   = ["u_apb_registers.base_index", "u_apb_registers.base_write_data", "u_apb_registers.base_write", "u_apb_registers.base_read"]
 reason = "baseline index, write data and command, held from the request until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_registers.base_rdata_q"]
+from   = ["u_tile_statistics.base_read_data"]
 reason = "baseline read data, held by the core from its acknowledge until the request drops"

@@ -45,6 +45,11 @@ run_reference = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIB_FILES
 # $(call run_equiv,WORK_DIR,LOG): the job and its inputs lie in WORK_DIR/in.
 run_equiv = cd $(1) && $(EQUIV_TOOL) --config in/job.yaml > $(2) 2>&1
 
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equiv_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIB_FILES)))
+
 # $(call write_equiv_job,JOB_FILE)
-write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@LIB@|$(firstword $(SLOW_LIB_FILES))|g' \
+write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(equiv_libraries)|g" \
 	-e 's|@THREADS@|$(THREADS)|g' tools/equiv.yaml > $(1)

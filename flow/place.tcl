@@ -16,7 +16,7 @@ remove_buffers
 # ------------------------------------------------------------------------------
 
 set place_density 0.68
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -8,12 +8,12 @@ set view $env(VIEW)
 set views_dir [file join $results_dir views]
 file mkdir $views_dir
 
-# ------------------------------------------------------------------------------
-# Netlist for the equivalence check
-# ------------------------------------------------------------------------------
-
-# The last database of the flow, whichever stage it is.
 if {$view eq "equiv"} {
+
+    # --------------------------------------------------------------------------
+    # Netlist of the last stage for the equivalence check
+    # --------------------------------------------------------------------------
+
     foreach stage {7_final 6_route 5_cts 4_place} {
         if {[file exists [stage_path $stage odb]]} {
             break
@@ -22,42 +22,44 @@ if {$view eq "equiv"} {
     read_db [stage_path $stage odb]
     write_verilog [file join $results_dir equiv netlist.v]
     puts "views: equivalence netlist from $stage"
-    return
-}
 
-set ::clock_tree_built 1
-read_db [stage_path 7_final odb]
-load_settings
+} elseif {$view eq "netlist"} {
 
-# ------------------------------------------------------------------------------
-# Netlist, LEF, SDC and SPEF
-# ------------------------------------------------------------------------------
+    # --------------------------------------------------------------------------
+    # Netlist, LEF, SDC and SPEF
+    # --------------------------------------------------------------------------
 
-if {$view eq "netlist"} {
+    set ::clock_tree_built 1
+    read_db [stage_path 7_final odb]
+    load_settings
     read_sdc $env(SDC_FILE)
     write_verilog [file join $views_dir $design.v]
     write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
     write_sdc -no_timestamp [file join $views_dir $design.sdc]
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     write_spef [file join $views_dir $design.spef]
-    return
-}
 
-# ------------------------------------------------------------------------------
-# Liberty, one corner a session
-# ------------------------------------------------------------------------------
+} else {
 
-# The timing model is written without the port drivers, which would count the
-# slow library's buffer into every arc.
-set constraints [open $env(SDC_FILE)]
-set filtered [open [file join $views_dir no_drivers.sdc] w]
-foreach line [split [read $constraints] "\n"] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $filtered $line
+    # --------------------------------------------------------------------------
+    # Liberty, one corner a session
+    # --------------------------------------------------------------------------
+
+    # The timing model is written without the port drivers, which would count
+    # the slow library's buffer into every arc.
+    set ::clock_tree_built 1
+    read_db [stage_path 7_final odb]
+    load_settings
+    set constraints [open $env(SDC_FILE)]
+    set filtered [open [file join $views_dir no_drivers.sdc] w]
+    foreach line [split [read $constraints] "\n"] {
+        if {![string match "set_driving_cell*" [string trim $line]]} {
+            puts $filtered $line
+        }
     }
+    close $constraints
+    close $filtered
+    read_sdc [file join $views_dir no_drivers.sdc]
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_timing_model -corner $view [file join $views_dir ${design}_$view.lib]
 }
-close $constraints
-close $filtered
-read_sdc [file join $views_dir no_drivers.sdc]
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_timing_model -corner $view [file join $views_dir ${design}_$view.lib]

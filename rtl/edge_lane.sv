@@ -234,12 +234,17 @@ module edge_lane #(
     // only when they are equal and the remainder then enters the usual steps.
     logic        slope_reaches;
     logic [15:0] slope_remainder [6:8];
-    logic [3:0]  fit_quotient [6:9];
+    logic        fit_bit3 [6:9];
+    logic        fit_bit2 [7:9];
+    logic        fit_bit1 [8:9];
+    logic        fit_bit0;
+    logic [3:0]  fit_quotient;
 
     assign slope_reaches = {2'b00, slope} >= divisor[5];
+    assign fit_quotient  = {fit_bit3[9], fit_bit2[9], fit_bit1[9], fit_bit0};
 
     always_ff @(posedge pipeline_clk) begin
-        fit_quotient[6] <= {slope_reaches, 3'b000};
+        fit_bit3[6] <= slope_reaches;
         if (slope_reaches) begin
             slope_remainder[6] <= {2'b00, slope} - divisor[5];
         end else begin
@@ -261,9 +266,15 @@ module edge_lane #(
             slope_remainder[s] <= fit_step[s][15:0];
             divisor[s]         <= divisor[s - 1];
         end
-        fit_quotient[7] <= {fit_quotient[6][3], fit_step[7][16], 2'b00};
-        fit_quotient[8] <= {fit_quotient[7][3:2], fit_step[8][16], 1'b0};
-        fit_quotient[9] <= {fit_quotient[8][3:1], fit_step[9][16]};
+        for (int s = 7; s <= 9; s++) begin
+            fit_bit3[s] <= fit_bit3[s - 1];
+        end
+        fit_bit2[7] <= fit_step[7][16];
+        fit_bit2[8] <= fit_bit2[7];
+        fit_bit2[9] <= fit_bit2[8];
+        fit_bit1[8] <= fit_step[8][16];
+        fit_bit1[9] <= fit_bit1[8];
+        fit_bit0    <= fit_step[9][16];
         for (int s = 6; s <= 9; s++) begin
             slope_negative[s] <= slope_negative[s - 1];
         end
@@ -273,7 +284,7 @@ module edge_lane #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 6: oriented profile scaled by ten, and both levels
+    // Stage 6: oriented profile scaled by five, and both levels
     // ------------------------------------------------------------------------
 
     logic               rising_now;
@@ -293,17 +304,19 @@ module edge_lane #(
 
     logic               rising [6:9];
     logic               has_span [6:14];
-    logic signed [16:0] scaled [6:7][1:8];
-    logic [15:0]        level10 [6:9];
-    logic [15:0]        level90 [6:9];
+    // U[k] is even, so half_scaled holds U[k] / 2 and the low bit is
+    // restored where U is used.
+    logic signed [15:0] half_scaled [6:7][1:8];
+    logic [11:0]        level10 [6:8];
+    logic [15:0]        level90 [6:8];
 
     always_ff @(posedge pipeline_clk) begin
         rising[6]   <= rising_now;
         has_span[6] <= rise_now[8] != 13'sd0;
         for (int k = 1; k <= 8; k++) begin
-            scaled[6][k] <= (17'(rise_now[k]) <<< 3) + (17'(rise_now[k]) <<< 1);
+            half_scaled[6][k] <= (16'(rise_now[k]) <<< 2) + 16'(rise_now[k]);
         end
-        level10[6] <= {4'b0000, rise_now[8][11:0]};
+        level10[6] <= rise_now[8][11:0];
         level90[6] <= {1'b0, rise_now[8][11:0], 3'b000} + {4'b0000, rise_now[8][11:0]};
     end
 
@@ -316,10 +329,10 @@ module edge_lane #(
 
     always_ff @(posedge pipeline_clk) begin
         for (int k = 1; k <= 8; k++) begin
-            above10[k] <= scaled[6][k] > signed'({1'b0, level10[6]});
-            above90[k] <= scaled[6][k] > signed'({1'b0, level90[6]});
+            above10[k] <= signed'({half_scaled[6][k], 1'b0}) > signed'({5'b00000, level10[6]});
+            above90[k] <= signed'({half_scaled[6][k], 1'b0}) > signed'({1'b0, level90[6]});
         end
-        scaled[7]  <= scaled[6];
+        half_scaled[7] <= half_scaled[6];
         level10[7] <= level10[6];
         level90[7] <= level90[6];
     end
@@ -332,33 +345,33 @@ module edge_lane #(
     logic [8:1]         first90;
     logic [2:0]         index10_now;
     logic [2:0]         index90_now;
-    logic signed [16:0] lower10_now;
-    logic signed [16:0] upper10_now;
-    logic signed [16:0] lower90_now;
-    logic signed [16:0] upper90_now;
+    logic signed [15:0] lower10_now;
+    logic signed [15:0] upper10_now;
+    logic signed [15:0] lower90_now;
+    logic signed [15:0] upper90_now;
 
     always_comb begin
         index10_now = 3'd0;
         index90_now = 3'd0;
-        lower10_now = 17'sd0;
-        upper10_now = 17'sd0;
-        lower90_now = 17'sd0;
-        upper90_now = 17'sd0;
+        lower10_now = 16'sd0;
+        upper10_now = 16'sd0;
+        lower90_now = 16'sd0;
+        upper90_now = 16'sd0;
         for (int k = 1; k <= 8; k++) begin
             first10[k] = above10[k] & ~|(above10 & 8'((1 << (k - 1)) - 1));
             first90[k] = above90[k] & ~|(above90 & 8'((1 << (k - 1)) - 1));
             if (first10[k]) begin
                 index10_now = index10_now | 3'(k - 1);
-                upper10_now = upper10_now | scaled[7][k];
+                upper10_now = upper10_now | half_scaled[7][k];
                 if (k > 1) begin
-                    lower10_now = lower10_now | scaled[7][k - 1];
+                    lower10_now = lower10_now | half_scaled[7][k - 1];
                 end
             end
             if (first90[k]) begin
                 index90_now = index90_now | 3'(k - 1);
-                upper90_now = upper90_now | scaled[7][k];
+                upper90_now = upper90_now | half_scaled[7][k];
                 if (k > 1) begin
-                    lower90_now = lower90_now | scaled[7][k - 1];
+                    lower90_now = lower90_now | half_scaled[7][k - 1];
                 end
             end
         end
@@ -366,10 +379,10 @@ module edge_lane #(
 
     logic [2:0]         index10 [8:13];
     logic [2:0]         index90 [8:13];
-    logic signed [16:0] lower10;
-    logic signed [16:0] upper10;
-    logic signed [16:0] lower90;
-    logic signed [16:0] upper90;
+    logic signed [15:0] lower10;
+    logic signed [15:0] upper10;
+    logic signed [15:0] lower90;
+    logic signed [15:0] upper90;
 
     always_ff @(posedge pipeline_clk) begin
         index10[8] <= index10_now;
@@ -397,10 +410,10 @@ module edge_lane #(
     logic [15:0] numerator90;
     logic [15:0] denominator90;
 
-    assign numerator10   = 16'(signed'({1'b0, level10[8]}) - lower10);
-    assign denominator10 = 16'(upper10 - lower10);
-    assign numerator90   = 16'(signed'({1'b0, level90[8]}) - lower90);
-    assign denominator90 = 16'(upper90 - lower90);
+    assign numerator10   = 16'(signed'({5'b00000, level10[8]}) - signed'({lower10, 1'b0}));
+    assign denominator10 = {15'(upper10 - lower10), 1'b0};
+    assign numerator90   = 16'(signed'({1'b0, level90[8]}) - signed'({lower90, 1'b0}));
+    assign denominator90 = {15'(upper90 - lower90), 1'b0};
 
     logic [15:0] remainder10 [9:12];
     logic [15:0] remainder90 [9:12];
@@ -418,8 +431,13 @@ module edge_lane #(
     // Stages 10 to 13: both fractions, floor(16 (L - U[i]) / (U[i+1] - U[i]))
     // ------------------------------------------------------------------------
 
-    logic [3:0] fraction10 [10:13];
-    logic [3:0] fraction90 [10:13];
+    logic [3:0] fraction10_bit [10:13];
+    logic [3:0] fraction90_bit [10:13];
+    logic [3:0] fraction10;
+    logic [3:0] fraction90;
+
+    assign fraction10 = fraction10_bit[13];
+    assign fraction90 = fraction90_bit[13];
 
     logic [16:0] step10 [10:13];
     logic [16:0] step90 [10:13];
@@ -438,14 +456,15 @@ module edge_lane #(
             step10_divisor[s] <= step10_divisor[s - 1];
             step90_divisor[s] <= step90_divisor[s - 1];
         end
-        fraction10[10] <= {step10[10][16], 3'b000};
-        fraction90[10] <= {step90[10][16], 3'b000};
-        fraction10[11] <= {fraction10[10][3], step10[11][16], 2'b00};
-        fraction90[11] <= {fraction90[10][3], step90[11][16], 2'b00};
-        fraction10[12] <= {fraction10[11][3:2], step10[12][16], 1'b0};
-        fraction90[12] <= {fraction90[11][3:2], step90[12][16], 1'b0};
-        fraction10[13] <= {fraction10[12][3:1], step10[13][16]};
-        fraction90[13] <= {fraction90[12][3:1], step90[13][16]};
+        // Quotient bit b is found in stage 13 - b and only then exists.
+        for (int s = 10; s <= 13; s++) begin
+            fraction10_bit[s][13 - s] <= step10[s][16];
+            fraction90_bit[s][13 - s] <= step90[s][16];
+            for (int b = 14 - s; b <= 3; b++) begin
+                fraction10_bit[s][b] <= fraction10_bit[s - 1][b];
+                fraction90_bit[s][b] <= fraction90_bit[s - 1][b];
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -453,7 +472,7 @@ module edge_lane #(
     // ------------------------------------------------------------------------
 
     logic       peak_left;
-    logic [7:0] peak [10:13];
+    logic [6:0] peak [10:13];
 
     assign peak_left = slope_negative[9] ^ ~rising[9];
 
@@ -465,9 +484,9 @@ module edge_lane #(
             has_span[s] <= has_span[s - 1];
         end
         if (peak_left) begin
-            peak[10] <= 8'd64 - {4'b0000, fit_quotient[9]};
+            peak[10] <= 7'd64 - {3'b000, fit_quotient};
         end else begin
-            peak[10] <= 8'd64 + {4'b0000, fit_quotient[9]};
+            peak[10] <= 7'd64 + {3'b000, fit_quotient};
         end
         for (int s = 11; s <= 13; s++) begin
             peak[s] <= peak[s - 1];
@@ -481,8 +500,8 @@ module edge_lane #(
     logic [6:0] position10;
     logic [6:0] position90;
 
-    assign position10 = {index10[13], fraction10[13]};
-    assign position90 = {index90[13], fraction90[13]};
+    assign position10 = {index10[13], fraction10};
+    assign position90 = {index90[13], fraction90};
 
     logic [6:0]        width;
     logic signed [9:0] midpoint_error;
@@ -491,7 +510,7 @@ module edge_lane #(
         width          <= position90 - position10;
         midpoint_error <= signed'({3'b000, position10})
                         + signed'({3'b000, position90})
-                        - signed'({1'b0, peak[13], 1'b0});
+                        - signed'({2'b00, peak[13], 1'b0});
     end
 
     // ------------------------------------------------------------------------

@@ -30,7 +30,7 @@ export NETLIST=$(BUILD)/1_synth.v
 STAMP := scripts/stamp
 
 .PHONY: all synth floorplan place cts route final gds views signoff ci early equiv check-floorplan \
-        check-floorplan-bad picture clean FORCE
+        check-floorplan-bad check-stage picture clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -128,8 +128,11 @@ check-floorplan-bad:
 	    --scan-report tests/cases/floorplan_bad/scan_chains.rpt --makefile tests/cases/floorplan_bad/settings.mk \
 	    --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# The placed DEF where the flow got that far, else the synthesized netlist.
+EARLY_INPUT = $(or $(LAST_STAGE),$(wildcard $(BUILD)/1_synth.v))
+
 early:
-	signoff run $(SIGNOFF) --early $(LAST_STAGE) --out build/signoff-ci-early
+	signoff run $(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-ci-early
 
 equiv:
 	@mkdir -p $(BUILD)/equiv/in $(LOGS)
@@ -151,11 +154,16 @@ picture:
 signoff: views
 	signoff run $(SIGNOFF)
 
+check-stage:
+	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
+
+# The layout goes as far as it can; the checks after it judge what it reached.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-ci-bench
 	-$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equiv
+	$(MAKE) check-stage
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 

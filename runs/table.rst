@@ -17,4 +17,5 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 1          placement  -0.108    -0.188    -0.615    0.099    n/a   3 772 106   first_placement.rst
 1          clock tree  0.000     0.000     0.100    n/a      n/a   3 831 827   first_placement.rst
+2          placement  +0.107     0.000    -0.647    0.099    n/a   3 783 286   top_placement.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================

@@ -2,9 +2,9 @@
 .. first_placement.rst : first full-size floorplan and placement
 .. ============================================================================
 
-===========================================
+==============================================
 Run 1: first full-size floorplan and placement
-===========================================
+==============================================
 
 1 Purpose
 =========

@@ -18,19 +18,19 @@ placement (``make place``, 76 s on 8 threads).
 
 The figures of both runs are compared in the following table.
 
-============================================ ============= =============
-Figure                                       Run 1         Run 2
-============================================ ============= =============
-Cells                                        123 721       124 381
-Cells without buffers and ties               119 706       120 130
-Flip-flops                                   18 562        18 610
-Cell area, flip-flops as sg13g2_sdfrbpq_1    2 219 292 um2 2 230 106 um2
-Die                                          4917.1 x 1229.8 4924.3 x 1229.8
-Utilization at floorplan                     62.0%         62.1%
-Utilization after placement                  64.3%         64.4%
-Worst setup slack at placement               -0.108 ns     +0.107 ns
-Worst hold slack before repair               -0.615 ns     -0.647 ns
-============================================ ============= =============
+============================================ ================ ================
+Figure                                       Run 1            Run 2
+============================================ ================ ================
+Cells                                        123 721          124 381
+Cells without buffers and ties               119 706          120 130
+Flip-flops                                   18 562           18 610
+Cell area, flip-flops as sg13g2_sdfrbpq_1    2 219 292 um2    2 230 106 um2
+Die (um)                                     4917.1 x 1229.8  4924.3 x 1229.8
+Utilization at floorplan                     62.0%            62.1%
+Utilization after placement                  64.3%            64.4%
+Worst setup slack at placement               -0.108 ns        +0.107 ns
+Worst hold slack before repair               -0.615 ns        -0.647 ns
+============================================ ================ ================
 
 The chains hold 1,173 or 1,174 clk flip-flops each and 821 pclk flip-flops.
 The worst setup path is again inside band filter 0, from a coefficient digit

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fescue_dfm #(
-  parameter int BAND_COUNT = 4
+  parameter int BAND_COUNT = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tile_accumulator #(
-  parameter int BAND_COUNT = 4
+  parameter int BAND_COUNT = 3
 ) (
   input  logic         clk,
   input  logic         core_rst_n,

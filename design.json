@@ -26,7 +26,28 @@
   "more_resets": [
     {"port": "presetn", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "fescue_dfm_tb",
+    "files": ["tb/fescue_dfm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=gaps +seed=3",
+      "+test=workload",
+      "+test=wide",
+      "+test=ready +seed=5",
+      "+test=commit",
+      "+test=baseline",
+      "+test=flat",
+      "+test=errors",
+      "+test=resets +seed=7",
+      "+test=blur",
+      "+test=events +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/fescue_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],

@@ -150,6 +150,7 @@ module fescue_dfm_tb;
   int          checks       = 0;
   int          failures     = 0;
   int          bands        = 0;
+  bit          started      = 1'b0;
   logic [31:0] id_value     = '0;
 
   longint      clk_edges    = 0;
@@ -416,7 +417,7 @@ module fescue_dfm_tb;
 
     // rst_n passes a two-stage synchronizer, so rec_valid must be low from the
     // fourth edge of a core reset on
-    if (!rst_n && core_low_clk >= 3 && rec_valid && !reset_valid_seen) begin
+    if (started && !rst_n && core_low_clk >= 3 && rec_valid && !reset_valid_seen) begin
       reset_valid_seen = 1'b1;
       fail("rec_valid high during a core reset");
     end
@@ -455,7 +456,7 @@ module fescue_dfm_tb;
     end
     if (!irq_quiet)
       irq_quiet_reported = 1'b0;
-    if (!presetn && apb_low_pclk >= 1 && irq && !irq_reset_reported) begin
+    if (started && !presetn && apb_low_pclk >= 1 && irq && !irq_reset_reported) begin
       irq_reset_reported = 1'b1;
       fail("irq high during an APB reset");
     end
@@ -1452,6 +1453,7 @@ module fescue_dfm_tb;
     check(id_value[31:8] == ID_PREFIX && bands >= 1 && bands <= 5,
           $sformatf("ID reads 0x%08h, expected 0x4644_01nn with nn = BAND_COUNT from 1 to 5", id_value));
     $display("ID 0x%08h, BAND_COUNT %0d", id_value, bands);
+    started = 1'b1;
   endtask
 
   task automatic test_basic();
@@ -1469,6 +1471,10 @@ module fescue_dfm_tb;
     idle_noise  = 1'b1;
     initial_reset();
     run_case("basic", 0);
+    if (figure_frames > 0)
+      $display("gaps: %0d pairs in %0d cycles, %0.1f%% idle", frame_pair_count[0],
+               frame_last_edge[0] - frame_first_edge[0] + 1,
+               100.0 * (1.0 - real'(frame_pair_count[0]) / real'(frame_last_edge[0] - frame_first_edge[0] + 1)));
   endtask
 
   task automatic test_workload();
@@ -1556,8 +1562,48 @@ module fescue_dfm_tb;
     logic [31:0] last_low;
     bit          error;
     bit          shown;
+    int          serial;
+    logic [31:0] drift_before [TILE_SLOTS];
+    int          sample_tile  [64];
+    logic [63:0] sample_word  [64];
+    int          samples;
     initial_reset();
-    run_case("baseline", 0);
+
+    // Baseline reads while the drift filter updates the tiles of the second
+    // frame, around the end of each tile row. A read may see the drift state
+    // from before the update or after it, and nothing else.
+    serial  = segment_serial;
+    samples = 0;
+    fork
+      run_case("baseline", 0);
+      begin
+        wait (segment_serial >= serial + 2);
+        for (int tile = 0; tile < TILE_SLOTS; tile++)
+          drift_before[tile] = drift_reported[tile];
+        for (int row = 0; row < 2; row++) begin
+          if (row == 0)
+            wait (pairs_driven >= segment_first + 192 * 96);
+          else
+            wait (pairs_driven >= segment_first + segment_length - 192 * 2);
+          apb_claim();
+          for (int read = 0; read < 24 && samples < 64; read++) begin
+            sample_tile[samples] = 32 * row + read % 4;
+            read_baseline(sample_tile[samples], sample_word[samples]);
+            samples++;
+          end
+          apb_free();
+        end
+      end
+    join
+    for (int sample = 0; sample < samples; sample++) begin
+      word = sample_word[sample];
+      check(word[31:0] == baseline_written[sample_tile[sample]] &&
+            (word[63:32] == drift_before[sample_tile[sample]] || word[63:32] == drift_reported[sample_tile[sample]]),
+            $sformatf("tile 0x%03h read during its drift update: %016h, expected baseline %08h with drift %08h or %08h",
+                      sample_tile[sample], word, baseline_written[sample_tile[sample]], drift_before[sample_tile[sample]],
+                      drift_reported[sample_tile[sample]]));
+    end
+    $display("baseline: %0d reads during drift updates", samples);
     check_baselines();
 
     // Tiles of the largest frame, outside the case

@@ -21,8 +21,11 @@ run_synth = env SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_FILE_LIST=$(2) \
 # Place and route
 # ------------------------------------------------------------------------------
 
+# The stage scripts source the hooks that hold laypnr's own commands.
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # $(call run_pnr,SCRIPT,LOG)
-run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+run_pnr = env FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
 # ------------------------------------------------------------------------------
 # Simulation

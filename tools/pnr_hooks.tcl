@@ -1,0 +1,54 @@
+# ==============================================================================
+# pnr_hooks.tcl : laypnr commands at the hook points of the flow
+# ==============================================================================
+
+# The stage scripts call run_hook NAME at each point below. A hook returns 1
+# when it has done the step, so the stage script skips its own OpenROAD form.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# make_tracks leaves the upper layers off the cells' pins, and align_tracks
+# moves them into step with the rows.
+proc hook_tracks {} {
+    align_tracks
+    return 1
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Router markers left after detailed routing are mended in place.
+proc hook_finish_route {} {
+    set left [finish_route]
+    puts "hook: finish_route leaves $left markers"
+    return 1
+}
+
+# The router's own checker on the finished layout, for the stage check.
+proc hook_check_drc {report_file} {
+    detailed_route -check_only -output_drc $report_file
+    return 1
+}
+
+# Metal-only faults that the marker check does not see.
+proc hook_check_wiring {} {
+    set faults [check_wiring]
+    puts "hook: check_wiring finds $faults faults"
+    return 1
+}
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+
+# Setup, hold and electrical repair on extracted wires, with a new route and
+# extraction after every round and bad rounds undone.
+proc hook_routed_repair {rules setup_margin hold_margin limit_margin} {
+    repair_routed_timing -extract_args "-ext_model_file $rules" \
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -design_args "-slew_margin $limit_margin -cap_margin $limit_margin"
+    return 1
+}

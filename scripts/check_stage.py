@@ -38,9 +38,11 @@ if (setup < 0 or hold < 0) and f"{arguments.design}:slack" not in pending:
 # Router violations
 # ------------------------------------------------------------------------------
 
-drc = reports / "6_route.drc.rpt"
+# The final check of the router's rules once the layout is finished, else the
+# report that detailed routing left.
+drc = next((reports / name for name in ("7_final.drc.rpt", "6_route.drc.rpt") if (reports / name).exists()), None)
 violations = 0
-if drc.exists():
+if drc is not None:
     violations = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
     if violations and f"{arguments.design}:routing" not in pending:
         misses.append(f"{violations} router violations, and routing is not listed as open")

@@ -1,0 +1,19 @@
+# ==============================================================================
+# layout_png.tcl : picture of the routed layout
+# ==============================================================================
+
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach lef $env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $env(LAYOUT_DEF)
+
+# Supply and signal wires would hide the placement at this scale, so only the
+# cells, macros and clock nets are drawn.
+save_image -width $env(PICTURE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Instances/Physical/Fill\ cell false} \
+    $env(PICTURE)

@@ -1,0 +1,8 @@
+# ==============================================================================
+# bad.sdc : clock of the skew test netlist
+# ==============================================================================
+
+create_clock -name clk -period 7.843 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_delay 0.0 -clock clk [get_ports data_in]
+set_output_delay 0.0 -clock clk [get_ports data_out]

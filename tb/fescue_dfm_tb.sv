@@ -136,6 +136,7 @@ module fescue_dfm_tb;
   // ==========================================================================
 
   string       test_name    = "basic";
+  string       case_choice  = "";
   int          seed         = 1;
   real         clk_period   = 7.843;
   real         clk_low      = 3.921;
@@ -750,6 +751,8 @@ module fescue_dfm_tb;
   int          blur_seen        = 0;
   logic [5:0]  status_extra     = 6'h0;
   bit          frame_probe      = 1'b0;
+  int          band_shift       = 0;
+  logic [39:0] case_weights     = '0;
   longint      segment_first    = 0;
   int          segment_serial   = 0;
   int          segment_length   = 0;
@@ -760,11 +763,30 @@ module fescue_dfm_tb;
   bit          baseline_known   [TILE_SLOTS];
   logic [31:0] drift_reported   [TILE_SLOTS];
 
+  // With band_shift set, band b + band_shift computes what band b did, so
+  // the ratios move along with it
   function automatic logic [63:0] expected_record(input int index);
     logic [63:0] word;
+    logic [15:0] ratio   [5];
+    logic [15:0] shifted [5];
+    int          first;
     word = records[index];
     if (index % 3 == 0)
       word[59:56] = word[59:56] + 4'(frame_offset);
+    if (band_shift != 0 && index % 3 != 0) begin
+      first = index - index % 3;
+      for (int band = 0; band < 4; band++)
+        ratio[band] = records[first + 1][16 * band +: 16];
+      ratio[4] = records[first + 2][15:0];
+      for (int band = 0; band < 5; band++)
+        shifted[band] = 16'h0;
+      for (int band = 0; band < bands; band++)
+        shifted[(band + band_shift) % bands] = ratio[band];
+      if (index % 3 == 1)
+        word = {shifted[3], shifted[2], shifted[1], shifted[0]};
+      else
+        word[15:0] = shifted[4];
+    end
     return word;
   endfunction
 
@@ -910,7 +932,10 @@ module fescue_dfm_tb;
     case (op[63:56])
       OP_WRITE: begin
         apb_claim();
-        apb_write(arg[11:0], data, arg[23]);
+        if (band_shift != 0)
+          write_shifted(arg[11:0], data, arg[23]);
+        else
+          apb_write(arg[11:0], data, arg[23]);
         apb_free();
       end
       OP_COMMIT: begin
@@ -945,6 +970,26 @@ module fescue_dfm_tb;
     endcase
   endtask
 
+  // Band registers and weights go to band b + band_shift
+  task automatic write_shifted(input logic [11:0] address, input logic [31:0] data, input bit refused);
+    int          band;
+    logic [39:0] moved;
+    if (band_address(address, band) && band < bands) begin
+      apb_write(REG_BAND + 12'(8 * ((band + band_shift) % bands)) + {9'h0, address[2], 2'b00}, data, refused);
+    end else if (address == REG_WEIGHT_A || address == REG_WEIGHT_B) begin
+      if (address == REG_WEIGHT_A)
+        case_weights[31:0] = data;
+      else
+        case_weights[39:32] = data[7:0];
+      moved = case_weights;
+      for (int source = 0; source < bands; source++)
+        moved[8 * ((source + band_shift) % bands) +: 8] = case_weights[8 * source +: 8];
+      apb_write(REG_WEIGHT_A, moved[31:0], refused);
+      apb_write(REG_WEIGHT_B, {24'h0, moved[39:32]}, refused);
+    end else
+      apb_write(address, data, refused);
+  endtask
+
   // The ops up to the next segment run once half of that segment is sent
   task automatic execute_overlap(input int index, output int next);
     int     segment;
@@ -970,8 +1015,9 @@ module fescue_dfm_tb;
   string request_case   = "";
   int    request_offset = 0;
 
+  // +case=NAME runs another case in place of the test's own
   task automatic run_case(input string name, input int offset);
-    request_case   = name;
+    request_case   = case_choice != "" ? case_choice : name;
     request_offset = offset;
     case_request   = 1'b1;
     wait (!case_request);
@@ -1464,6 +1510,15 @@ module fescue_dfm_tb;
     check_registers();
     check_interrupts();
     check_set_over_clear();
+
+    // Every band unit again, with the coefficients and weight of its neighbour
+    if (bands > 1) begin
+      full_reset();
+      band_shift   = 1;
+      case_weights = '0;
+      run_case("basic", 0);
+      band_shift   = 0;
+    end
   endtask
 
   task automatic test_gaps();
@@ -2014,6 +2069,7 @@ module fescue_dfm_tb;
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_choice));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     clk_high    = $floor(clk_period * 500.0 + 0.5) / 1000.0;

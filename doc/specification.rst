@@ -27,8 +27,11 @@ Results are bit-exact against the reference model ``model/fescue_model.py``,
 and the throughput is two pixels per cycle, sustained over whole frames.
 
 The parameter ``BAND_COUNT`` (1 to 5) sets the number of band filters. Every
-format below is defined for five bands; bands at or above ``BAND_COUNT`` read
-as zero everywhere.
+format below is defined for five bands, and bands at or above ``BAND_COUNT``
+read as zero everywhere. The block is built with ``BAND_COUNT`` = 3. The first
+synthesis of the whole block at four bands gave 124,381 cells, and one band
+filter is about 18,000, so three bands come nearest the planned 110,000
+cells.
 
 2 Frame and pixel format
 ========================
@@ -548,7 +551,21 @@ flip-flops and one holds ``pclk`` flip-flops. No chain mixes clocks or ends on
 a synchronizer's first stage. ``scan_en`` opens every clock gate, and
 ``test_mode`` bypasses both reset synchronizers and holds every SRAM enable
 low. Flip-flops become ``sg13g2_sdfrbpq_1`` after the floorplan, and the
-chains are stitched by location after global placement.
+chains are stitched by location after global placement. Chain 0 lies in the
+northernmost band, so the scan pins follow the chains' order on their edges.
+
+The scan port budgets are the project's own and are given in the following
+table. ``scan_in[14:0]`` and ``scan_out[14:0]`` are timed against ``clk`` and
+bit 15 against ``pclk``.
+
+===== ============ ========================== ==========================
+Mode  Clock period ``scan_in`` input delay    ``scan_out`` output delay
+===== ============ ========================== ==========================
+shift 40 ns        0 to 8.0 ns                0 to 8.0 ns
+func  as func      0 to 2.0 ns                0 to 2.0 ns
+===== ============ ========================== ==========================
+
+In shift mode the functional ports keep their functional budgets.
 
 10 Physical design
 ==================

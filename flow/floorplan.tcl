@@ -92,7 +92,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
-align_tracks
+run_hook tracks
 load_settings
 
 # ------------------------------------------------------------------------------
@@ -166,6 +166,37 @@ foreach inst [$block getInsts] {
 
 # Rows stop a halo short of every macro.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ------------------------------------------------------------------------------
+# Soft blockages
+# ------------------------------------------------------------------------------
+
+# Global placement keeps logic out of the SRAM channels, the gap between the
+# line-buffer columns and most of the band above them. Left open, the placer
+# filled them with edge-lane logic whose wires then had to cross the macros on
+# Metal5 and TopMetal1 alone, and detailed routing did not close. The capture
+# flip-flops are moved into the channels after global placement, and the
+# legalizer ignores soft blockages.
+proc soft_blockage {x0 y0 x1 y1} {
+    set dbu [$::block getDefUnits]
+    set blockage [odb::dbBlockage_create $::block [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
+        [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+set column_top   [expr {[lindex $slot_y 3] + $line_height}]
+set columns_west [lindex $column_x 0]
+set columns_east [expr {[lindex $column_x 1] + $line_width}]
+soft_blockage $columns_west [expr {[lindex $slot_y 0] + $line_height}] $columns_east [lindex $slot_y 1]
+soft_blockage $columns_west [expr {[lindex $slot_y 2] + $line_height}] $columns_east [lindex $slot_y 3]
+soft_blockage [expr {$columns_west + $line_width}] $core_ly [lindex $column_x 1] $column_top
+
+# The pixel input stage keeps a strip along the north edge under its pins.
+set pixel_strip 60.0
+soft_blockage $line_zone_x [expr {$column_top + $halo}] $core_ux [expr {$core_uy - $pixel_strip}]
+
+soft_blockage $tile_x [expr {$core_ly + $result_band + $sums_height}] [expr {$tile_x + $line_width}] \
+    [expr {$core_ly + $result_band + $sums_height + $channel}]
 
 # ------------------------------------------------------------------------------
 # Pins

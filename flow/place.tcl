@@ -19,6 +19,72 @@ set place_density 0.68
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
+# SRAM read capture
+# ------------------------------------------------------------------------------
+
+# The read data leaves about 0.6 ns before the next edge, so each capture
+# flip-flop is moved from where the placer left it to the row just outside the
+# keep-out, in line with its data pin, with any buffer that timing-driven
+# placement put between them. Legalization later spreads a macro's 64
+# flip-flops over the nearest rows of its channel.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set capture_gap [expr {int(10.5 * $dbu)}]
+
+# Cells on the way from an SRAM output to the flip-flops that capture it.
+proc capture_cells {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] eq "D"} {
+            lappend found $cell
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            lappend found $cell
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set found [concat $found [capture_cells [$out getNet]]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set moved_captures 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set middle_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach cell [capture_cells [$iterm getNet]] {
+            set height [[$cell getMaster] getHeight]
+            if {[$pin_box yMin] < $middle_y} {
+                set y [expr {[$macro_box yMin] - $capture_gap - $height}]
+            } else {
+                set y [expr {[$macro_box yMax] + $capture_gap}]
+            }
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            $cell setPlacementStatus PLACED
+            if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
+                incr moved_captures
+            }
+        }
+    }
+}
+puts "place: $moved_captures SRAM capture flip-flops moved to their data pins"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl : global and detailed routing
+# route.tcl : global routing, antenna repair and detailed routing
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -17,13 +17,29 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-global_route -congestion_report_file [file join $reports_dir 6_congestion.rpt] -allow_congestion
+global_route -congestion_report_file [file join $reports_dir 6_congestion.rpt]
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+# Nets that the routes made longer than placement guessed break slew limits
+# first, and setup repair cannot mend a path behind such a net.
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
+check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $reports_dir 6_congestion.rpt]
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing 6_groute

@@ -18,13 +18,18 @@ foreach lef $env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 
-# Setup is closed at the slow corner and hold at both.
-define_corners slow fast
-foreach lib $env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
+# Setup is closed at the slow corner and hold at both. A timing view is
+# written with its own corner alone, since a second corner loaded beside it
+# leaks its clock-to-output into the model.
+set corners {slow fast}
+if {[info exists env(CORNERS)] && $env(CORNERS) ne ""} {
+    set corners $env(CORNERS)
 }
-foreach lib $env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -53,6 +58,19 @@ proc load_settings {} {
 proc save_stage {name} {
     write_db  [stage_path $name odb]
     write_def [stage_path $name def]
+}
+
+# Steps that a tool does better with commands of its own are left to its hook
+# file. run_hook returns 1 where a hook did the step.
+if {[info exists env(FLOW_HOOKS)] && $env(FLOW_HOOKS) ne ""} {
+    source $env(FLOW_HOOKS)
+}
+
+proc run_hook {name args} {
+    if {[llength [info procs ::hook_$name]]} {
+        return [::hook_$name {*}$args]
+    }
+    return 0
 }
 
 proc report_stage_timing {name} {

@@ -421,11 +421,15 @@ An abandoned frame clears the measure tags in flight and the working sums.
 Tiles whose final sums were already handed to tile statistics finish
 normally, send their reports and update their drift with the configuration of
 their own frame. No other tile of the abandoned frame sends a report, and the
-frame does not count for blur detection. A tile row is reported in full when
-the abandon comes at least one whole input line after line ``96 t + 100`` of
-that row's frame (the line that pushes the row's last measured line through
-the window); a tile row with no line of its last measured line in the window
-produces nothing.
+frame does not count for blur detection.
+
+A tile is handed over between 22 and 32 advances after the input pair that
+completes the window of its last measured pair, which is pair ``n + 2`` of
+line ``96 t + 99`` (or ``H - 1`` in the last tile row), where ``n`` is the
+tile's last measured pair in the line. A tile is therefore reported when at
+least 32 further pairs of its frame were accepted after that input pair
+before the abandoning pair, and not reported when fewer than 22 were. Between
+the two the outcome is free.
 
 7 Configuration
 ===============

@@ -8,6 +8,12 @@ import numpy as np
 
 TILE = 96
 MARGIN = 4
+TILE_PAIRS = 48
+
+# Handover of a tile's final sums, in advances after the input pair that
+# completes the window of its last measured pair
+HANDOVER_FIRST = 22
+HANDOVER_LAST = 32
 MIN_FRAME_GAP = 128
 PROFILE_LENGTH = 9
 STORE_WORDS = 512
@@ -849,7 +855,10 @@ class FescueModel:
 
     def _complete_frame(self):
         frame = self.frame
-        results = self._report_rows(frame, range(frame.config.tiles_y))
+        config = frame.config
+        results = self._report_tiles(frame, [(row, col)
+                                             for row in range(config.tiles_y)
+                                             for col in range(config.tiles_x)])
         zero_tiles = sum(1 for sums in results if sums.edges == 0)
         config = frame.config
         self.blur_run, event = blur_update(self.blur_run, zero_tiles,
@@ -866,23 +875,26 @@ class FescueModel:
         frame = self.frame
         config = frame.config
         taken = len(frame.words)
-        rows = []
+        tiles = []
         for row in range(config.tiles_y):
-            needed = last_measured_line(row, config) + MARGIN
-            if taken <= needed * config.pairs_per_line:
-                continue
-            if taken >= (needed + 3) * config.pairs_per_line:
-                rows.append(row)
-                continue
-            raise TimingDependent(
-                f"frame {frame.number} abandoned after {taken} pairs, while "
-                f"tile row {row} may be partly handed to tile statistics")
-        self._report_rows(frame, rows)
+            line = last_measured_line(row, config) + MARGIN
+            for col in range(config.tiles_x):
+                last_pair = min(TILE_PAIRS * col + TILE_PAIRS - 1,
+                                config.pairs_per_line - 3)
+                newest = line * config.pairs_per_line + last_pair + 2
+                if taken >= newest + 1 + HANDOVER_LAST:
+                    tiles.append((row, col))
+                elif taken > newest + HANDOVER_FIRST:
+                    raise TimingDependent(
+                        f"frame {frame.number} abandoned after {taken} pairs, "
+                        f"while tile {row},{col} may be handed to tile "
+                        "statistics")
+        self._report_tiles(frame, tiles)
         self.frame = None
 
-    def _report_rows(self, frame, rows):
-        rows = list(rows)
-        if not rows:
+    def _report_tiles(self, frame, tiles):
+        tiles = list(tiles)
+        if not tiles:
             return []
         config = frame.config
         luma, qualifier = split_pairs(frame.words, config.height, config.width)
@@ -890,22 +902,21 @@ class FescueModel:
         self.last_measures = measures
         sums = tile_sums(measures, config)
         reported = []
-        for row in rows:
-            for col in range(config.tiles_x):
-                index = tile_index(row, col)
-                word = self.store[index]
-                if word is None:
-                    raise ValueError(f"tile {row},{col} reported before its "
-                                     "baseline was written")
-                tile = sums[(row, col)]
-                result = tile_statistics(tile, config, word)
-                self.store[index] = result.word
-                self.records.extend(report_records(result, frame.number, row,
-                                                   col, tile.edges))
-                if result.event:
-                    self.drift_events.append((frame.number, row, col))
-                    self.status |= STATUS_DRIFT
-                reported.append(tile)
+        for row, col in tiles:
+            index = tile_index(row, col)
+            word = self.store[index]
+            if word is None:
+                raise ValueError(f"tile {row},{col} reported before its "
+                                 "baseline was written")
+            tile = sums[(row, col)]
+            result = tile_statistics(tile, config, word)
+            self.store[index] = result.word
+            self.records.extend(report_records(result, frame.number, row,
+                                               col, tile.edges))
+            if result.event:
+                self.drift_events.append((frame.number, row, col))
+                self.status |= STATUS_DRIFT
+            reported.append(tile)
         return reported
 
 

@@ -347,6 +347,7 @@ def case_errors(band_count):
     broken = np.concatenate([shots[2][:cut_line * pairs_per_line + 100],
                              shots[2][(cut_line + 1) * pairs_per_line:]])
     stray = shots[3][1000:1001] & np.uint64(0xFFFFFFFF)
+    partial = shots[0][:99 * pairs_per_line + 100]
 
     def build(case, limits):
         regs = registers(band_count, limits=limits)
@@ -371,8 +372,24 @@ def case_errors(band_count):
         case.segment(stray, GAP_NONE)
         case.expect_records(3 * tiles)
         case.expect_status()
+
+        # Start of frame while tile row 0 is being handed over, with a
+        # commit pending: only tile (0,0) was handed over, and it keeps the
+        # configuration of its own frame
+        second = registers(band_count, edge_threshold=520, gain_shift=4,
+                           limits=limits, weights=(96, 80, 64, 48, 32))
+        case.overlap()
+        for address in (fm.REG_EDGE, fm.REG_DRIFT, fm.REG_WEIGHT_A,
+                        fm.REG_WEIGHT_B):
+            case.write(address, second[address])
+        case.commit()
+        case.segment(partial)
+        case.segment(shots[1], GAP_NONE)
+        case.expect_records(3 * (1 + tiles))
+        case.expect_status()
     case = with_limits(build, band_count)
-    expected = [fm.STATUS_ERR_SOF, fm.STATUS_ERR_LINE, fm.STATUS_ERR_GAP]
+    expected = [fm.STATUS_ERR_SOF, fm.STATUS_ERR_LINE, fm.STATUS_ERR_GAP,
+                fm.STATUS_ERR_SOF]
     for status, error in zip(case.statuses, expected):
         if status & 0x1C != error:
             raise AssertionError(f"errors case status {case.statuses}")

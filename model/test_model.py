@@ -412,11 +412,21 @@ def test_long_line_is_an_error(scene_frames):
     assert model.records == []
 
 
-def test_partly_reported_row_is_refused(scene_frames):
+def test_handover_window_is_refused(scene_frames):
     model = model_ready()
-    model.send_segment(scene_frames[0][:100 * 192])
+    model.send_segment(scene_frames[0][:99 * 192 + 47 + 2 + 25])
     with pytest.raises(fm.TimingDependent):
         model.send_segment(scene_frames[1], gap=2)
+
+
+def test_abandon_reports_handed_tiles_only(scene_frames):
+    model = model_ready()
+    model.send_segment(scene_frames[0][:99 * 192 + 110])
+    model.send_segment(scene_frames[1], gap=2)
+    heads = [fm.decode_record(0, word) for word in model.records[0::3]]
+    assert [(head["frame"], head["row"], head["col"]) for head in heads[:2]] \
+        == [(0, 0, 0), (1, 0, 0)]
+    assert len(heads) == 1 + 8
 
 
 def test_gap_inside_segment_is_refused(scene_frames):

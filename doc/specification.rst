@@ -326,7 +326,7 @@ R0     31:16    MEAN_W
 R0     15:0     SHARP
 R1     63:0     ``{R_3, R_2, R_1, R_0}``
 R2     63:62    kind, 2
-R2     61:48    0
+R2     61:48    PIXELS
 R2     47:32    DRIFT_W (new value, or the kept one with NO_DATA)
 R2     31:16    DRIFT_S
 R2     15:0     R_4

@@ -619,7 +619,7 @@ def tile_statistics(sums, config, word):
                       word)
 
 
-def report_records(result, frame_number, row, col, edges):
+def report_records(result, frame_number, row, col, edges, pixels):
     r0 = ((int(result.event) << 61) | (int(result.no_data) << 60)
           | ((frame_number & 0xF) << 56) | ((row & 0xF) << 52)
           | ((col & 0x1F) << 47) | ((edges & 0x3FFF) << 32)
@@ -627,7 +627,8 @@ def report_records(result, frame_number, row, col, edges):
     r1 = 0
     for b in range(4):
         r1 |= result.ratios[b] << (16 * b)
-    r2 = ((2 << 62) | ((result.drift_w & 0xFFFF) << 32)
+    r2 = ((2 << 62) | ((pixels & 0x3FFF) << 48)
+          | ((result.drift_w & 0xFFFF) << 32)
           | ((result.drift_s & 0xFFFF) << 16) | result.ratios[4])
     return [r0, r1, r2]
 
@@ -651,7 +652,7 @@ def decode_record(kind_index, word):
         return {f"r{b}": (word >> (16 * b)) & 0xFFFF for b in range(4)}
     return {
         "kind": word >> 62,
-        "zero": (word >> 48) & 0x3FFF,
+        "pixels": (word >> 48) & 0x3FFF,
         "drift_w": signed(word >> 32, 16),
         "drift_s": signed(word >> 16, 16),
         "r4": word & 0xFFFF,
@@ -912,7 +913,7 @@ class FescueModel:
             result = tile_statistics(tile, config, word)
             self.store[index] = result.word
             self.records.extend(report_records(result, frame.number, row,
-                                               col, tile.edges))
+                                               col, tile.edges, tile.pixels))
             if result.event:
                 self.drift_events.append((frame.number, row, col))
                 self.status |= STATUS_DRIFT

@@ -299,7 +299,7 @@ def test_record_layout():
     result = fm.TileResult(ratios=(0x1111, 0x2222, 0x3333, 0x4444, 0x5555),
                            mean_w=0xBEEF, sharp=0xCAFE, no_data=True,
                            drift_s=-2, drift_w=-32768, event=True, word=0)
-    r0, r1, r2 = fm.report_records(result, 21, 13, 19, 9216)
+    r0, r1, r2 = fm.report_records(result, 21, 13, 19, 9216, 8464)
     assert r0 >> 62 == 0
     assert (r0 >> 61) & 1 == 1 and (r0 >> 60) & 1 == 1
     assert (r0 >> 56) & 0xF == 5
@@ -309,7 +309,8 @@ def test_record_layout():
     assert (r0 >> 32) & 0x3FFF == 9216
     assert r0 & 0xFFFFFFFF == 0xBEEFCAFE
     assert r1 == 0x4444333322221111
-    assert r2 == (2 << 62) | (0x8000 << 32) | (0xFFFE << 16) | 0x5555
+    assert r2 == ((2 << 62) | (8464 << 48) | (0x8000 << 32) | (0xFFFE << 16)
+                  | 0x5555)
     assert fm.decode_record(2, r2)["drift_s"] == -2
     assert fm.decode_record(0, r0)["col"] == 19
 

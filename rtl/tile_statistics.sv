@@ -93,6 +93,7 @@ module tile_statistics #(
   logic [36:0] sum_g;
   logic [35:0] sum_b [MAX_BANDS];
   logic [13:0] edges;
+  logic [13:0] pixels;
   logic [20:0] widths;
   logic [3:0]  tile_row;
   logic [4:0]  tile_col;
@@ -109,6 +110,7 @@ module tile_statistics #(
     if (job_valid) begin
       sum_g  <= job_sums[36:0];
       edges  <= job_sums[244:231];
+      pixels <= job_sums[230:217];
       widths <= job_sums[265:245];
       gain   <= gain_shift;
       limit_s <= sharp_limit;
@@ -553,7 +555,7 @@ module tile_statistics #(
   assign record_0 = {2'b00, tile_event, no_data, tile_frame, tile_row, tile_col, 1'b0,
                      edges, mean_w, sharp};
   assign record_1 = {ratio[3], ratio[2], ratio[1], ratio[0]};
-  assign record_2 = {2'b10, 14'd0, drift_w_new, drift_s_new, ratio[4]};
+  assign record_2 = {2'b10, pixels, drift_w_new, drift_s_new, ratio[4]};
 
   // The free places are checked once, at the first record. Only pops can
   // happen while the other two are written.

@@ -272,6 +272,8 @@ def case_commit(band_count):
     factory = frames.capture(scene, 4010, 0.8)
     frame_b = frames.capture(scene, 4012, 1.0)
     frame_a = frames.capture(scene[:, :384], 4011, 0.9)
+    chart = frames.sensor(frames.step_chart(480, 192, (1, 2, 4), 411,
+                                            low=40.0, high=4000.0), 4110)
 
     def build(case, limits):
         first = registers(band_count, limits=limits)
@@ -288,6 +290,25 @@ def case_commit(band_count):
         case.segment(frame_a.pairs())
         case.segment(frame_b.pairs(), GAP_MINIMUM)
         case.expect_records(3 * (tile_count(first) + tile_count(second)))
+        case.expect_status()
+
+        # Extreme settings on a near full-range step chart: band outputs
+        # reach both clamps, ratios and SHARP saturate, and the drift gain
+        # is 1
+        extreme = registers(band_count, tiles_x=5, gain_shift=0,
+                            limits=limits, weights=(255,) * 5)
+        patterns = ((511, 511, -512, -512), (-512, 511, 511, -512),
+                    (511, -512, 511, -512))
+        for band in range(band_count):
+            k0, k1, k2, k3 = (tap & 0x3FF for tap in patterns[band % 3])
+            extreme[fm.band_register(band, 0)] = k0 | (k1 << 16)
+            extreme[fm.band_register(band, 1)] = k2 | (k3 << 16)
+        for address in sorted(extreme):
+            case.write(address, extreme[address])
+        case.commit()
+        case.baselines(factory_baselines(factory, extreme, band_count))
+        case.segment(chart.pairs())
+        case.expect_records(3 * tile_count(extreme))
         case.expect_status()
     return with_limits(build, band_count)
 

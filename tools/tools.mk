@@ -34,6 +34,12 @@ run_pnr = env FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_init -no_splash -threads $
 # $(call run_sim,FILE_LIST,TOP,SEED,LOG)
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
+# Four states from an all-X start, at zero delay: the kit's cell and SRAM
+# models run with their specify blocks off, and so with no timing checks.
+# $(call run_sim_from_x,FILE_LIST,TOP,PLUSARGS,LOG)
+run_sim_from_x = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
+	--threads $(VERIF_THREADS) $(3) > $(4) 2>&1
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------

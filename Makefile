@@ -148,11 +148,90 @@ picture:
 	python3 scripts/placement_png.py --def $(LAST_STAGE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out runs/placement.png
 
 # ------------------------------------------------------------------------------
+# Scan shift and unknown-value simulations
+# ------------------------------------------------------------------------------
+
+VERIF         := build/verif
+VERIF_THREADS ?= 3
+FINAL_NETLIST ?= $(BUILD)/views/$(DESIGN).v
+KIT_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS   := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(foreach macro,$(MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
+                 $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+# The chains are traced through the netlist, and each must then pass its own
+# sequence from scan_in to scan_out after exactly the traced number of flops.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_OUT     ?= $(VERIF)/scan
+
+scan-shift:
+	@mkdir -p $(SCAN_OUT); rm -f $(SCAN_OUT)/lengths.args; failed=0; \
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) \
+	    --plusargs $(SCAN_OUT)/lengths.args > $(SCAN_OUT)/trace.log 2>&1 || failed=$$((failed + 1)); \
+	cat $(SCAN_OUT)/trace.log; \
+	printf '%s\n' tb/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) > $(SCAN_OUT)/files.f; \
+	$(call run_sim_from_x,$(SCAN_OUT)/files.f,scan_shift_tb,$$(cat $(SCAN_OUT)/lengths.args),$(SCAN_OUT)/sim.log) \
+	    || failed=$$((failed + 1)); \
+	grep -v warning $(SCAN_OUT)/sim.log; \
+	echo "scan shift: $$failed of 2 checks failed"; test $$failed -eq 0
+
+# One netlist with two chains' inputs swapped and one with a chain cut. Each
+# must fail with the faults that were put in.
+SCAN_BAD := $(VERIF)/scan_bad
+scan-shift-bad:
+	@mkdir -p $(SCAN_BAD)
+	python3 tests/cases/scan_bad/scan_bad.py write --netlist $(SCAN_NETLIST) --liberty $(firstword $(SLOW_LIB_FILES)) \
+	    --out $(SCAN_BAD)
+	@missed=0; for variant in swap cut; do \
+	    $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_BAD)/$$variant.v SCAN_OUT=$(SCAN_BAD)/$$variant \
+	        > $(SCAN_BAD)/$$variant.log 2>&1; status=$$?; \
+	    python3 tests/cases/scan_bad/scan_bad.py judge --variant $$variant --log $(SCAN_BAD)/$$variant.log \
+	        --status $$status || missed=$$((missed + 1)); \
+	done; echo "scan shift bad inputs: $$missed of 2 missed"; test $$missed -eq 0
+
+# Both resets are held for their minimum lengths from an all-X start. The RTL
+# runs first, then the final netlist with the same testbench.
+XCHECK_OUT   ?= $(VERIF)/xcheck
+XCHECK_RTL   ?= $(RTL_FILES)
+XCHECK_LINES ?= 104
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+
+xcheck:
+	@mkdir -p $(XCHECK_OUT); failed=0; \
+	printf '%s\n' tb/xcheck_tb.sv $(XCHECK_RTL) $(CELL_MODELS) > $(XCHECK_OUT)/rtl.f; \
+	$(call run_sim_from_x,$(XCHECK_OUT)/rtl.f,xcheck_tb,+lines=$(XCHECK_LINES),$(XCHECK_OUT)/rtl.log) \
+	    || failed=$$((failed + 1)); \
+	echo "RTL:"; grep -v warning $(XCHECK_OUT)/rtl.log; \
+	if [ -n "$(XCHECK_NETLIST)" ]; then \
+	    printf '%s\n' tb/xcheck_tb.sv $(XCHECK_NETLIST) $(CELL_MODELS) > $(XCHECK_OUT)/netlist.f; \
+	    $(call run_sim_from_x,$(XCHECK_OUT)/netlist.f,xcheck_tb,+lines=$(XCHECK_LINES),$(XCHECK_OUT)/netlist.log) \
+	        || failed=$$((failed + 1)); \
+	    echo "Netlist $(XCHECK_NETLIST):"; grep -v warning $(XCHECK_OUT)/netlist.log; \
+	fi; \
+	echo "xcheck: $$failed failed"; test $$failed -eq 0
+
+# A copy of the APB registers whose status bits keep no reset must fail.
+XCHECK_BAD := $(VERIF)/xcheck_bad
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD)
+	patch -s -o - rtl/apb_registers.sv < tests/cases/xcheck_bad/status_reset.patch > $(XCHECK_BAD)/apb_registers.sv
+	@$(MAKE) --no-print-directory xcheck XCHECK_OUT=$(XCHECK_BAD) XCHECK_NETLIST= \
+	    XCHECK_RTL="$(subst rtl/apb_registers.sv,$(XCHECK_BAD)/apb_registers.sv,$(RTL_FILES))" \
+	    > $(XCHECK_BAD)/xcheck.log 2>&1; status=$$?; cat $(XCHECK_BAD)/xcheck.log; \
+	if [ $$status -eq 0 ]; then echo "xcheck bad input: accepted"; exit 1; fi; \
+	grep -q "XCHECK FAIL$$" $(XCHECK_BAD)/rtl.log && grep -q "^xcheck: unknown in" $(XCHECK_BAD)/rtl.log \
+	    && echo "xcheck bad input: refused" || { echo "xcheck bad input: no verdict of its own"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Sign-off and CI
 # ------------------------------------------------------------------------------
 
 signoff: views
 	signoff run $(SIGNOFF)
+	$(MAKE) -k scan-shift xcheck
 
 check-stage:
 	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)

@@ -368,7 +368,7 @@ def case_errors(band_count):
     broken = np.concatenate([shots[2][:cut_line * pairs_per_line + 100],
                              shots[2][(cut_line + 1) * pairs_per_line:]])
     stray = shots[3][1000:1001] & np.uint64(0xFFFFFFFF)
-    partial = shots[0][:99 * pairs_per_line + 100]
+    partial = shots[0][:99 * pairs_per_line + 85]
 
     def build(case, limits):
         regs = registers(band_count, limits=limits)

@@ -30,7 +30,7 @@ export NETLIST=$(BUILD)/1_synth.v
 STAMP := scripts/stamp
 
 .PHONY: all synth floorplan place cts route final gds views signoff ci early equiv check-floorplan \
-        check-floorplan-bad check-stage picture clean FORCE
+        check-stage picture layout-picture layout-checks bad-cases clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -54,7 +54,7 @@ synth: $(BUILD)/1_synth.v
 
 # Each stage rebuilds when the content of its database, scripts or constraints
 # changes, and saves a database and a DEF.
-STAGE_COMMON := flow/setup.tcl flow/config.mk $(FUNC_SDC)
+STAGE_COMMON := flow/setup.tcl flow/config.mk $(FUNC_SDC) $(PNR_HOOKS)
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON)
@@ -105,10 +105,15 @@ gds: $(BUILD)/$(DESIGN).gds
 
 # Each Liberty corner is written in a session of its own, so that no corner's
 # clock-to-output leaks into another.
-views: $(BUILD)/7_final.odb gds
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/7_final.odb flow/views.tcl
 	VIEW=netlist $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_netlist.log)
-	VIEW=slow    $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_slow.log)
-	VIEW=fast    $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_fast.log)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
+	VIEW=$* CORNERS=$* $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_$*.log)
+
+views: gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -121,15 +126,8 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(LAST_STAGE) --floorplan-report $(REPORTS)/floorplan.rpt \
 	    --scan-report $(REPORTS)/scan_chains.rpt --makefile flow/config.mk --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# The deliberately bad layout must be refused.
-check-floorplan-bad:
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/bad.def \
-	    --floorplan-report tests/cases/floorplan_bad/floorplan.rpt \
-	    --scan-report tests/cases/floorplan_bad/scan_chains.rpt --makefile tests/cases/floorplan_bad/settings.mk \
-	    --lef $(SC_LEF) $(ADDITIONAL_LEFS)
-
 # The placed DEF where the flow got that far, else the synthesized netlist.
-EARLY_INPUT = $(or $(LAST_STAGE),$(wildcard $(BUILD)/1_synth.v))
+EARLY_INPUT = $(or $(wildcard $(BUILD)/4_place.def),$(wildcard $(BUILD)/1_synth.v))
 
 early:
 	signoff run $(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-ci-early
@@ -146,6 +144,96 @@ equiv:
 
 picture:
 	python3 scripts/placement_png.py --def $(LAST_STAGE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out runs/placement.png
+
+layout-picture: $(BUILD)/7_final.odb
+	LAYOUT_DEF=$(BUILD)/7_final.def PICTURE=runs/layout.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_png.tcl > $(LOGS)/layout_png.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+
+CHECKS := $(BUILD)/checks
+MACRO_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
+
+check-skew: $(VIEWS)/$(DESIGN).v
+	python3 scripts/clock_skew.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report $(CHECKS)/clock_skew.rpt
+
+check-enable: $(VIEWS)/$(DESIGN).v
+	python3 scripts/enable_fanout.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report runs/enable_fanout.rst
+
+check-em: $(BUILD)/7_final.odb
+	@mkdir -p $(CHECKS)
+	$(call run_pnr,flow/grid_current.tcl,$(LOGS)/grid_current.log)
+	python3 scripts/em_check.py --tech-lef $(TECH_LEF) --def $(BUILD)/7_final.def \
+	    --current $(REPORTS)/VDD.current.csv $(REPORTS)/VSS.current.csv --report $(CHECKS)/em.rpt
+
+check-tm2: $(BUILD)/$(DESIGN).gds
+	@mkdir -p $(CHECKS)
+	python3 scripts/tm2_spacing.py --gds $(BUILD)/$(DESIGN).gds --top $(DESIGN) --report $(CHECKS)/tm2_spacing.rpt
+
+check-utilization:
+	python3 scripts/utilization.py --floorplan-def $(BUILD)/2_floorplan.def \
+	    $(if $(wildcard $(BUILD)/7_final.def),--final-def $(BUILD)/7_final.def) \
+	    --lef $(MACRO_LEFS) --report $(CHECKS)/utilization.rpt
+
+# Every check runs, and the target fails if any of them did.
+LAYOUT_CHECKS := check-skew check-enable check-em check-tm2 check-utilization
+layout-checks:
+	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	    echo "layout checks: $$failed of $(words $(LAYOUT_CHECKS)) failed"; test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Bad inputs that the checks must refuse
+# ------------------------------------------------------------------------------
+
+BAD := tests/cases
+BAD_OUT := $(BUILD)/bad_cases
+
+# A bad input passes only if the check ran and gave its own failing verdict; a
+# crash counts as a miss.
+# $(call refused,COMMAND,LOG)
+refused = mkdir -p $(BAD_OUT); if $(1) > $(2) 2>&1; then cat $(2); echo "accepted a bad input"; false; \
+	else cat $(2); grep -q "[1-9][0-9]* failed$$" $(2); fi
+
+check-floorplan-bad:
+	@$(call refused,python3 scripts/check_floorplan.py --def $(BAD)/floorplan_bad/bad.def \
+	    --floorplan-report $(BAD)/floorplan_bad/floorplan.rpt \
+	    --scan-report $(BAD)/floorplan_bad/scan_chains.rpt --makefile $(BAD)/floorplan_bad/settings.mk \
+	    --lef $(MACRO_LEFS),$(BAD_OUT)/check_floorplan.log)
+
+check-skew-bad:
+	@$(call refused,python3 scripts/clock_skew.py --netlist $(BAD)/clock_skew_bad/bad.v \
+	    --sdc $(BAD)/clock_skew_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
+	    --report $(BAD_OUT)/clock_skew.rpt,$(BAD_OUT)/clock_skew.log)
+
+check-enable-bad:
+	@$(call refused,python3 scripts/enable_fanout.py --netlist $(BAD)/enable_fanout_bad/bad.v \
+	    --sdc $(BAD)/enable_fanout_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
+	    --report $(BAD_OUT)/enable_fanout.rst,$(BAD_OUT)/enable_fanout.log)
+
+check-em-bad:
+	@$(call refused,python3 scripts/em_check.py --tech-lef $(TECH_LEF) --def $(BAD)/em_check_bad/bad.def \
+	    --current $(BAD)/em_check_bad/bad.current.csv --report $(BAD_OUT)/em.rpt,$(BAD_OUT)/em_check.log)
+
+check-tm2-bad:
+	@mkdir -p $(BAD_OUT)
+	python3 scripts/def2gds.py --def $(BAD)/tm2_spacing_bad/bad.def --tech-lef $(TECH_LEF) --lef $(SC_LEF) \
+	    --gds $(firstword $(GDS_FILES)) --layer-map $(PLATFORM_DIR)/sg13g2.map --out $(BAD_OUT)/tm2_spacing_bad.gds
+	@$(call refused,python3 scripts/tm2_spacing.py --gds $(BAD_OUT)/tm2_spacing_bad.gds \
+	    --report $(BAD_OUT)/tm2_spacing.rpt,$(BAD_OUT)/tm2_spacing.log)
+
+check-utilization-bad:
+	@$(call refused,python3 scripts/utilization.py --floorplan-def $(BAD)/utilization_bad/bad.def \
+	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
+
+BAD_CHECKS := check-floorplan-bad check-skew-bad check-enable-bad check-em-bad check-tm2-bad check-utilization-bad
+.PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
+bad-cases:
+	@failed=0; for check in $(BAD_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	    echo "bad inputs: $$(( $(words $(BAD_CHECKS)) - failed )) of $(words $(BAD_CHECKS)) refused"; test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 # Scan shift and unknown-value simulations
@@ -229,8 +317,10 @@ xcheck-bad:
 # Sign-off and CI
 # ------------------------------------------------------------------------------
 
+# From a clean checkout this builds every stage, the GDS and the views first.
 signoff: views
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) --out build/signoff-full
+	$(MAKE) layout-checks
 	$(MAKE) -k scan-shift xcheck
 
 check-stage:
@@ -244,7 +334,8 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) check-stage
 	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-utilization
+	$(MAKE) bad-cases
 
 clean:
 	rm -rf $(BUILD)

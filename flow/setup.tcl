@@ -81,6 +81,7 @@ proc report_stage_timing {name} {
     set summary [file join $::reports_dir "$name.summary.rpt"]
     report_wns -digits 3 > $summary
     report_tns -digits 3 >> $summary
+    report_worst_slack -max -digits 3 >> $summary
     report_worst_slack -min -digits 3 >> $summary
     report_design_area >> $summary
     puts [exec cat $summary]

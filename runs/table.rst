@@ -10,7 +10,10 @@ Each run of the layout flow that decided something is listed in the
 following table, with its record in this folder. Slacks are at the slow
 corner with the 5% derates and the clock uncertainty, hold at the fast
 corner, before hold repair where the stage has none. Area is the cell area
-with macros.
+with macros. Overflow is that of global placement, or of global routing
+against the real capacity of the gcell edges. DRC counts router violations,
+and the sign-off rows are those of the sign-off command's own extraction.
+Runs 1 to 3 are at ``BAND_COUNT`` = 4 and the later ones at 3.
 
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  Record
@@ -18,4 +21,13 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 1          placement  -0.108    -0.188    -0.615    0.099    n/a   3 772 106   first_placement.rst
 1          clock tree  0.000     0.000     0.100    n/a      n/a   3 831 827   first_placement.rst
 2          placement  +0.107     0.000    -0.647    0.099    n/a   3 783 286   top_placement.rst
+3          gl. route  -3.160    -19.983   +0.027    0        n/a   3 851 683   first_route.rst
+3          final      +0.065     0.000    +0.066    0        0     3 853 971   first_route.rst
+3          sign-off   -0.055    -0.130    +0.010    n/a      0     n/a         first_route.rst
+4          gl. route  -1.690    -6.293    +0.100    0        n/a   3 589 093   line_zone.rst
+4          det. route n/a        n/a       n/a      0        305   3 589 093   line_zone.rst
+5          placement  -0.299    -2.783    -0.439    0.160    n/a   3 496 527   line_zone.rst
+5          clock tree  0.000     0.000    +0.100    n/a      n/a   3 543 172   line_zone.rst
+5          gl. route  +0.355     0.000    +0.100    0        n/a   3 549 936   line_zone.rst
+5          final      +0.433     0.000    +0.093    0        0     3 551 721   line_zone.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================

@@ -96,8 +96,9 @@ text = [
     textwrap.fill(f"The registered ``pix_valid`` leaves the input stage as the copies "
     f"``{arguments.source}``, which must reach every clock-gate enable, SRAM "
     f"enable and tile-accumulator register in the next cycle. The paths from "
-    f"the copies were timed on {arguments.layout} with extracted parasitics, "
-    f"one session a corner, with the functional constraints.", 78),
+    f"the copies were timed on {arguments.layout} with the flow's extracted "
+    f"parasitics, read at both corners, in one timer session a corner with "
+    f"the functional constraints.", 78),
     "",
     "The worst slack of each kind of end point is given in the following table.",
     "",

@@ -1,0 +1,42 @@
+.. ============================================================================
+.. enable_fanout.rst : timing of the advance-enable copies
+.. ============================================================================
+
+======================
+Advance-enable fan-out
+======================
+
+1 Paths
+=======
+
+The registered ``pix_valid`` leaves the input stage as the copies
+``u_pixel_input.adv_copy_q*``, which must reach every clock-gate enable, SRAM
+enable and tile-accumulator register in the next cycle. The paths from the
+copies were timed on the routed layout with the flow's extracted parasitics,
+read at both corners, in one timer session a corner with the functional
+constraints.
+
+The worst slack of each kind of end point is given in the following table.
+
+================= ====== ===== ==== ========== ================================================
+End point         Corner Check Ends Slack (ns) Worst end point
+================= ====== ===== ==== ========== ================================================
+clock gate enable slow   setup 9    +2.912     u_window.u_clock_gate.u_cell/GATE
+clock gate enable slow   hold  9    +1.666     u_tile_accumulator.u_advance_gate.u_cell/GATE
+clock gate enable fast   setup 9    +5.648     u_window.u_clock_gate.u_cell/GATE
+clock gate enable fast   hold  9    +0.667     u_tile_accumulator.u_advance_gate.u_cell/GATE
+SRAM enable       slow   setup 10   +2.258     u_line_buffer.memory[4].u_sram.u_macro/A_MEN
+SRAM enable       slow   hold  10   +1.428     u_tile_accumulator.u_sums_b.u_macro/A_MEN
+SRAM enable       fast   setup 10   +5.459     u_line_buffer.memory[4].u_sram.u_macro/A_MEN
+SRAM enable       fast   hold  10   +0.572     u_tile_accumulator.u_sums_b.u_macro/A_MEN
+accumulator       slow   setup 237  +0.582     u_tile_accumulator.working[108]$_DFFE_PP_/D
+accumulator       slow   hold  237  +0.953     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
+accumulator       fast   setup 237  +4.682     u_tile_accumulator.working[108]$_DFFE_PP_/D
+accumulator       fast   hold  237  +0.365     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
+================= ====== ===== ==== ========== ================================================
+
+2 Outcome
+=========
+
+Every kind of end point is reached, and every path meets setup and hold at
+both corners.

@@ -423,18 +423,34 @@ def case_blur(band_count):
     sharp = frames.capture(scene, 8031, 0.8)
     defocused = [frames.defocused_frame(384, 192, seed) for seed in (801, 802)]
 
+    # Two frames with the east half defocused: fewer tiles without edges than
+    # BLUR_TILES, so the run must stay at zero
+    halves = []
+    for seed in (804, 805):
+        half = frames.capture(scene, seed, 0.8)
+        blurred = frames.defocused_frame(384, 192, seed)
+        half.luma[:, 192:] = blurred.luma[:, 192:]
+        half.qualifier[:, 192:] = blurred.qualifier[:, 192:]
+        halves.append(half)
+
     def build(case, limits):
         regs = registers(band_count, edge_threshold=480, blur=(6, 2),
                          limits=limits)
         case.configure(regs)
         case.baselines(factory_baselines(factory, regs, band_count))
-        for frame in defocused + [sharp]:
+        for frame in defocused + [sharp] + halves:
             case.segment(frame.pairs())
             case.expect_records(3 * tile_count(regs))
             case.expect_status()
     case = with_limits(build, band_count)
     if case.model.blur_events != [1]:
         raise AssertionError(f"blur events {case.model.blur_events}")
+    zero = [sum(fm.decode_record(0, case.records[first])["edges"] == 0
+                for first in range(start, start + 24, 3))
+            for start in (72, 96)]
+    if not all(0 < count < 6 for count in zero):
+        raise AssertionError(f"half-defocused frames have {zero} tiles "
+                             "without edges")
     for first in range(0, 48, 3):
         if fm.decode_record(0, case.records[first])["edges"] != 0:
             raise AssertionError("defocused frame has a measured edge")

@@ -328,7 +328,7 @@ check-stage:
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff-ci-bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci-bench
 	-$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equiv

@@ -3,6 +3,9 @@
 # ==============================================================================
 
 set scan_flop_master  sg13g2_sdfrbpq_1
+# Timing-driven placement may size a scan flip-flop up before the stitch, so
+# the chains take every drive strength of it.
+set scan_flop_pattern sg13g2_sdfrbpq_*
 set scan_chain_count  16
 set scan_core_chains  15
 
@@ -69,7 +72,7 @@ proc clock_domain_flops {port_name} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
-            if {$master eq $::scan_flop_master && $pin eq "CLK"} {
+            if {[string match $::scan_flop_pattern $master] && $pin eq "CLK"} {
                 lappend found $inst
             } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|clkbuf|clkinv)} $master] && $pin in {A CLK}} {
                 foreach out [$inst getITerms] {
@@ -182,7 +185,7 @@ proc stitch_scan_chains {report_file} {
     set block [ord::get_db_block]
     set orphans 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $::scan_flop_master && ![dict exists $core_names [$inst getName]] && ![dict exists $apb_names [$inst getName]]} {
+        if {[string match $::scan_flop_pattern [[$inst getMaster] getName]] && ![dict exists $core_names [$inst getName]] && ![dict exists $apb_names [$inst getName]]} {
             incr orphans
         }
     }

@@ -145,9 +145,12 @@ equiv:
 picture:
 	python3 scripts/placement_png.py --def $(LAST_STAGE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out runs/placement.png
 
+# The viewer draws standard cells only from about 1,400 pixels across, and
+# its picture is then rewritten with a palette to stay small.
 layout-picture: $(BUILD)/7_final.odb
-	LAYOUT_DEF=$(BUILD)/7_final.def PICTURE=runs/layout.png PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(BUILD)/7_final.def PICTURE=$(BUILD)/layout.png PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_png.tcl > $(LOGS)/layout_png.log 2>&1
+	python3 scripts/png_palette.py --input $(BUILD)/layout.png --output runs/layout.png
 
 # ------------------------------------------------------------------------------
 # Layout checks

@@ -2,9 +2,9 @@
 .. first_route.rst : first routed layout and its sign-off timing
 .. ============================================================================
 
-===============================================
+================================================
 Run 3: first routed layout at ``BAND_COUNT`` = 4
-===============================================
+================================================
 
 1 Purpose
 =========

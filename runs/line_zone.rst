@@ -2,9 +2,9 @@
 .. line_zone.rst : routing closure over the line-buffer columns
 .. ============================================================================
 
-==================================================
+===================================================
 Runs 4 and 5: routing closure over the line buffers
-==================================================
+===================================================
 
 1 Purpose
 =========
@@ -72,8 +72,28 @@ sinks at 1.76 to 2.05 ns with 290 ps of skew in the tree, and 480 ps between
 registers with the derates. The routed layout of run 5 holds 122,789 cells
 and macros besides fill, four of them antenna diodes.
 
-5 Not covered
+5 Sign-off checks
+=================
+
+The sign-off command checked run 5 for slack, electrical limits, clocks,
+routing, antennas, placement, macros and the supply grid, and every item of
+these checks passed. Its closing lines were:
+
+::
+
+  figures: die_area_um2=5.605e+06 core_area_um2=5.4861e+06 cell_area_um2=2.0998e+06
+  wire_length_um=7.4523e+06 period_ns=7.843 setup_slack_ns=0.12122 hold_slack_ns=0.06796
+
+The worst setup slack was +0.121 ns (func, slow corner) and the worst hold
+slack +0.068 ns (func, fast corner). The clock skew was 0.260 ns, the port
+skew 0.170 ns, the largest clock-pin slew at the typical corner 56 ps, and
+the router's checker found no violation. The sign-off setup slack is 0.31 ns
+below the flow's own, so the 0.15 ns margin of the routed repair is not
+spare.
+
+6 Not covered
 =============
 
-The sign-off figures of run 5 are recorded in the run table. DRC, LVS, IR
-drop, power and the checks that need the testbench were not run on it.
+DRC, LVS, IR drop, power and the checks of netlist, equivalence and
+crossings were not run on run 5. A later look at its netlist found 98 scan
+flip-flops on no chain (see the run table, run 6).

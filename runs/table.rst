@@ -30,4 +30,11 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 5          clock tree  0.000     0.000    +0.100    n/a      n/a   3 543 172   line_zone.rst
 5          gl. route  +0.355     0.000    +0.100    0        n/a   3 549 936   line_zone.rst
 5          final      +0.433     0.000    +0.093    0        0     3 551 721   line_zone.rst
+5          sign-off   +0.121     0.000    +0.068    n/a      0     3 551 721   line_zone.rst
+6          gl. route  +0.514     0.000    +0.100    0        n/a   3 545 075   scan_stitch.rst
+6          final      +0.456     0.000    +0.093    0        0     3 546 886   scan_stitch.rst
+7          placement  -0.012    -0.012    -0.456    n/a      n/a   3 495 018   scan_stitch.rst
+7          clock tree +0.271     0.000    +0.100    n/a      n/a   3 543 651   scan_stitch.rst
+7          gl. route  +0.313     0.000    +0.100    0        n/a   3 553 454   scan_stitch.rst
+7          final      +0.399     0.000    +0.109    0        0     3 554 757   scan_stitch.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================

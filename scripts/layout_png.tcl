@@ -9,11 +9,12 @@ foreach lef $env(ADDITIONAL_LEFS) {
 }
 read_def $env(LAYOUT_DEF)
 
-# Supply and signal wires would hide the placement at this scale, so only the
-# cells, macros and clock nets are drawn.
+# Wires would hide the placement at this scale, so only the cells, macros
+# and blockages are drawn.
 save_image -width $env(PICTURE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {Instances/Physical/Fill\ cell false} \
     $env(PICTURE)

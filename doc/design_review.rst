@@ -175,8 +175,9 @@ specification before the units were finished.
        the gated tag registers, and a ``job_valid`` held through a stall is
        taken twice.
      - high
-     - ``frame_abandon`` is held until it has acted in an advance, and
-       ``job_valid`` is a one-cycle pulse (specification 6.1).
+     - Every measure tag is kept on the free-running clock and cleared by the
+       ``frame_abandon`` pulse in its own cycle, and ``job_valid`` is a
+       one-cycle pulse (specification 6.1).
      - ``test=errors``, ``test=gaps``
    * - T3
      - The last tile of a line has 46 measured pairs, so its job follows the

@@ -357,10 +357,11 @@ enable is high. The input stage's own state, tile statistics, the record
 FIFO, the output stage and the APB side run every cycle.
 
 Signals that pass from the advancing part to a part that runs every cycle are
-one-cycle pulses made in an advance cycle (``job_valid``). Signals that pass
-the other way are held until they have acted in an advance cycle
-(``frame_abandon`` stays high from the abandoning pair up to and including
-the next advance, and every unit applies it in that advance).
+one-cycle pulses made in an advance cycle (``job_valid``). ``frame_abandon``
+passes the other way as a one-cycle pulse in the cycle after the abandoning
+pair, which need not be an advance. Every unit that holds a measure tag keeps
+its tags in registers on the free-running clock and clears them in that
+cycle, whether or not the pipeline advances.
 
 6.2 Latency
 -----------

@@ -369,6 +369,9 @@ def case_errors(band_count):
                              shots[2][(cut_line + 1) * pairs_per_line:]])
     stray = shots[3][1000:1001] & np.uint64(0xFFFFFFFF)
     partial = shots[0][:99 * pairs_per_line + 85]
+    early_break = np.concatenate([shots[2][:99 * pairs_per_line + 60],
+                                  shots[2][100 * pairs_per_line:
+                                           102 * pairs_per_line]])
 
     def build(case, limits):
         regs = registers(band_count, limits=limits)
@@ -408,9 +411,17 @@ def case_errors(band_count):
         case.segment(shots[1], GAP_NONE)
         case.expect_records(3 * (1 + tiles))
         case.expect_status()
+
+        # Line of the wrong length while tile (0,0)'s last pairs are still in
+        # flight: the abandon comes in a cycle without an advance, and no
+        # tile of the frame may be reported
+        case.segment(early_break)
+        case.segment(shots[3])
+        case.expect_records(3 * tiles)
+        case.expect_status()
     case = with_limits(build, band_count)
     expected = [fm.STATUS_ERR_SOF, fm.STATUS_ERR_LINE, fm.STATUS_ERR_GAP,
-                fm.STATUS_ERR_SOF]
+                fm.STATUS_ERR_SOF, fm.STATUS_ERR_LINE]
     for status, error in zip(case.statuses, expected):
         if status & 0x1C != error:
             raise AssertionError(f"errors case status {case.statuses}")

@@ -17,6 +17,18 @@ proc hook_tracks {} {
 }
 
 # ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Setup repair takes out buffers that do not pay for themselves, port buffers
+# too, which left presetn with no buffer at its pin. The setting is kept in
+# the database, so every later stage holds to it.
+proc hook_keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+    return 1
+}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 

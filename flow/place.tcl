@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 load_stage 3_pdn
+run_hook keep_port_buffers
 
 # Synthesis buffers were sized without places, so they are rebuilt after
 # placement.

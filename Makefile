@@ -330,6 +330,8 @@ check-stage:
 	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
 
 # The layout goes as far as it can; the checks after it judge what it reached.
+# Any other step that fails stops the target, so the closing line counts the
+# seven steps that must pass.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci-bench
 	-$(MAKE) final
@@ -339,6 +341,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-utilization
 	$(MAKE) bad-cases
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

@@ -52,7 +52,9 @@ proc net_driver {net} {
 }
 
 # Moves the pin to the input net of the buffer that drives it, and removes
-# that buffer once it drives nothing. Returns 0 at the root of the tree.
+# that buffer once it drives nothing. Returns 0 at the root of the tree, and
+# where the upper net already drives the kit's fanout limit of 8, because the
+# move would add a load to it.
 proc move_up {clock_pin} {
     set net [$clock_pin getNet]
     set driver [net_driver $net]
@@ -61,6 +63,10 @@ proc move_up {clock_pin} {
     }
     set buffer [$driver getInst]
     set upper [[$buffer findITerm A] getNet]
+    set keeps_buffer [expr {[llength [$net getITerms]] > 2}]
+    if {$keeps_buffer && [llength [$upper getITerms]] - 1 >= 8} {
+        return 0
+    }
     $clock_pin disconnect
     $clock_pin connect $upper
     if {[llength [$net getITerms]] == 1} {

@@ -37,4 +37,10 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 7          clock tree +0.271     0.000    +0.100    n/a      n/a   3 543 651   scan_stitch.rst
 7          gl. route  +0.313     0.000    +0.100    0        n/a   3 553 454   scan_stitch.rst
 7          final      +0.399     0.000    +0.109    0        0     3 554 757   scan_stitch.rst
+7          sign-off   +0.141     0.000    +0.089    n/a      0     3 554 757   port_fanout.rst
+8          final      +0.384     0.000    +0.077    0        0     3 551 433   port_fanout.rst
+8          sign-off   +0.156     0.000    +0.062    n/a      0     3 551 433   port_fanout.rst
+9          gl. route  +0.329     0.000    +0.100    0        n/a   3 550 480   port_fanout.rst
+9          final      +0.429     0.000    +0.077    0        0     3 550 513   port_fanout.rst
+9          sign-off   +0.018     0.000    +0.068    n/a      0     3 550 513   port_fanout.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================

@@ -32,3 +32,13 @@ MAX_ROUTING_LAYER       := TopMetal1
 LINE_BUFFER_MACROS      ?= u_line_buffer.*
 BASELINE_MACRO          ?= u_tile_statistics.*
 TILE_SUM_MACROS         ?= u_tile_accumulator.*
+
+# ------------------------------------------------------------------------------
+# Outline frozen at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 308 rows of 3.78 um and 9829 sites of 0.48 um: a core of 4717.92 x 1164.24 um
+# in a die of 4738.08 x 1184.40 um, 62.0% utilized by the frozen netlist.
+FROZEN_ROWS  := 308
+FROZEN_SITES := 9829
+export FROZEN_ROWS FROZEN_SITES

@@ -59,6 +59,14 @@ if {$die_height - 2*$m < $least_core} {
 set rows  [expr {int(round(($die_height - 2*$m) / $row_height))}]
 set sites [expr {int(round(($a * $die_height - 2*$m) / $site_width))}]
 
+# The outline was fixed at RTL freeze. The derivation above still runs, so
+# the report shows how far the netlist has moved from it.
+if {[info exists ::env(FROZEN_ROWS)] && $::env(FROZEN_ROWS) ne ""} {
+    puts "floorplan: derived $rows rows of $sites sites, frozen outline $::env(FROZEN_ROWS) rows of $::env(FROZEN_SITES) sites"
+    set rows  $::env(FROZEN_ROWS)
+    set sites $::env(FROZEN_SITES)
+}
+
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site CoreSite
 
 set die  [$block getDieArea]

@@ -333,7 +333,7 @@ check-stage:
 # Any other step that fails stops the target, so the closing line counts the
 # seven steps that must pass.
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci-bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench
 	-$(MAKE) final
 	$(MAKE) early
 	$(MAKE) equiv

@@ -580,9 +580,24 @@ In shift mode the functional ports keep their functional budgets.
 
 The outline is a 4:1 rectangle. Utilization is (standard-cell area + macro
 area) / core area, 62% on the frozen netlist, with every flip-flop counted as
-its scan flip-flop. The first floorplan is about 4400 x 1100 um and is derived
-again at RTL freeze. Data flows from east to west. The zones, from west to
-east, are given in the following table.
+its scan flip-flop. The RTL was frozen at ``BAND_COUNT`` = 3, and the outline
+derived from the frozen netlist is fixed from then on. The derivation is
+given in the following table.
+
+=========================================== ======================
+Quantity                                    Value
+=========================================== ======================
+Standard cells, flip-flops as scan cells    1 954 107 um2
+Macros                                      1 451 900 um2
+Core needed at 62%                          5 493 560 um2
+Core margin                                 10.08 um
+Core                                        4717.92 x 1164.24 um
+Die                                         4738.08 x 1184.40 um
+Rows and sites                              308 rows of 9829 sites
+=========================================== ======================
+
+The die is 4.0 times as wide as it is high. Data flows from east to west.
+The zones, from west to east, are given in the following table.
 
 ========== ============== ====================================================
 Zone       x (um)         Contents
@@ -715,3 +730,12 @@ configuration in the ``clk`` domain. ``pixel_input`` raises ``config_apply``
 in the cycle in which it accepts a start-of-frame pair and reads the frame
 size from the committed copy in that cycle. Every other unit reads the
 applied copy, which changes on the following edge.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the state of commit ``75b4b8a`` (``BAND_COUNT`` = 3,
+105,652 synthesized cells), with the outline of section 10.1. After the
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test, given in its commit, and coverage is held to its bars at every
+landing.

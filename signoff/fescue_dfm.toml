@@ -87,6 +87,15 @@ stage  = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and are stitched into 16 chains after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, so the two low address bits are ignored as the interface document states"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
@@ -105,11 +114,8 @@ from   = ["presetn"]
 modes  = ["func"]
 reason = "the APB reset clears u_apb_reset at once and is released through its two stages"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test mode bypasses both synchronizers, and the resets are held inactive while the chains shift"
+# Shift mode only moves the chains and is not searched for crossings, so the
+# resets need no entry there.
 
 # Handshake requests and acknowledges
 [[crossing]]

@@ -169,6 +169,12 @@ proc connect_chain {chain_index flops other_domain} {
                 odb::dbInst_destroy $driver
             }
             odb::dbNet_destroy $tied_net
+        } else {
+            # Synthesis shares the port's tie with other constant inputs. The
+            # net keeps them, under a name of its own, because a netlist
+            # written from the layout joins nets by name and would short the
+            # tie to the chain's last flip-flop.
+            $tied_net rename "scan_out_tie_$chain_index"
         }
     }
     $output_port connect $previous

@@ -235,7 +235,9 @@ check-utilization-bad:
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-enable-bad check-em-bad check-tm2-bad check-utilization-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
-	@failed=0; for check in $(BAD_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	@failed=0; for check in $(BAD_CHECKS); do \
+	    out=$$($(MAKE) --no-print-directory $$check 2>&1) || failed=$$((failed + 1)); \
+	    printf '%s\n' "$$out" | sed 's/^/  bad input, /'; done; \
 	    echo "bad inputs: $$(( $(words $(BAD_CHECKS)) - failed )) of $(words $(BAD_CHECKS)) refused"; test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
@@ -330,18 +332,19 @@ check-stage:
 	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
 
 # The layout goes as far as it can; the checks after it judge what it reached.
-# Any other step that fails stops the target, so the closing line counts the
-# seven steps that must pass.
+# Every other step is counted, and the closing line gives the real count.
+CI_STEPS := early equiv check-stage check-floorplan check-utilization bad-cases
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench
 	-$(MAKE) final
-	$(MAKE) early
-	$(MAKE) equiv
-	$(MAKE) check-stage
-	$(MAKE) check-floorplan
-	$(MAKE) check-utilization
-	$(MAKE) bad-cases
-	@echo "ci: 7 passed, 0 failed"
+	@passed=0; failed=0; \
+	if signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: sign-off bench"; fi; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

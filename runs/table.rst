@@ -43,4 +43,6 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 9          gl. route  +0.329     0.000    +0.100    0        n/a   3 550 480   port_fanout.rst
 9          final      +0.429     0.000    +0.077    0        0     3 550 513   port_fanout.rst
 9          sign-off   +0.018     0.000    +0.068    n/a      0     3 550 513   port_fanout.rst
+9          whole s.o. +0.018     0.000    +0.068    n/a      0     3 550 513   signoff_full.rst
+10         final      +0.429     0.000    +0.077    0        0     3 550 513   signoff_full.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================

@@ -130,7 +130,7 @@ check-floorplan:
 EARLY_INPUT = $(or $(wildcard $(BUILD)/4_place.def),$(wildcard $(BUILD)/1_synth.v))
 
 early:
-	signoff run $(SIGNOFF) --early $(EARLY_INPUT) --out build/signoff-ci-early
+	signoff run $(SIGNOFF) -D build=$(BUILD) --early $(EARLY_INPUT) --out build/signoff-ci-early
 
 equiv:
 	@mkdir -p $(BUILD)/equiv/in $(LOGS)
@@ -323,10 +323,15 @@ xcheck-bad:
 # ------------------------------------------------------------------------------
 
 # From a clean checkout this builds every stage, the GDS and the views first.
+# Every part runs, and the target fails if any of them did. SIGNOFF_ARGS can
+# add --record.
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run $(SIGNOFF) --out build/signoff-full
-	$(MAKE) layout-checks
-	$(MAKE) -k scan-shift xcheck
+	@failed=0; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k scan-shift xcheck || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:
 	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
@@ -338,7 +343,7 @@ CI_STEPS := early equiv check-stage check-floorplan check-utilization bad-cases
 ci:
 	-$(MAKE) final
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench; \
+	if signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: sign-off bench"; fi; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \

@@ -59,6 +59,13 @@ empty :=
 space := $(empty) $(empty)
 equiv_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIB_FILES)))
 
-# $(call write_equiv_job,JOB_FILE)
+# The RTL is proved equal to the synthesized netlist with free registers and
+# the synthesis hints. The layout netlist is then proved equal to the
+# synthesized one register by register, which takes seconds where a direct
+# proof against the RTL took over half an hour.
+EQUIV_RTL_JOB    := tools/equiv.yaml
+EQUIV_LAYOUT_JOB := tools/equiv_layout.yaml
+
+# $(call write_equiv_job,TEMPLATE,JOB_FILE)
 write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(equiv_libraries)|g" \
-	-e 's|@THREADS@|$(THREADS)|g' tools/equiv.yaml > $(1)
+	-e 's|@THREADS@|$(THREADS)|g' $(1) > $(2)

@@ -132,15 +132,23 @@ EARLY_INPUT = $(or $(wildcard $(BUILD)/4_place.def),$(wildcard $(BUILD)/1_synth.
 early:
 	signoff run $(SIGNOFF) -D build=$(BUILD) --early $(EARLY_INPUT) --out build/signoff-ci-early
 
+# The RTL against the synthesized netlist, then that netlist against the last
+# layout netlist. The scan outputs leave both sides, and scan_en is held low.
+EQUIV := $(BUILD)/equiv
 equiv:
-	@mkdir -p $(BUILD)/equiv/in $(LOGS)
-	rm -rf $(BUILD)/equiv/in/stages
-	$(call run_reference,$(BUILD)/equiv/in/ref.v,$(LOGS)/equiv_reference.log)
+	@mkdir -p $(EQUIV)/rtl/in $(EQUIV)/layout/in $(LOGS)
+	rm -rf $(EQUIV)/rtl/in/stages
+	$(call run_reference,$(EQUIV)/rtl/in/ref.v,$(LOGS)/equiv_reference.log)
+	python3 scripts/remove_ports.py --port scan_out $(BUILD)/1_synth.v $(EQUIV)/rtl/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV)/rtl/in/stages
+	$(call write_equiv_job,$(EQUIV_RTL_JOB),$(EQUIV)/rtl/in/job.yaml)
+	$(call run_equiv,$(realpath $(BUILD))/equiv/rtl,$(realpath $(LOGS))/equiv_rtl.log)
 	VIEW=equiv $(call run_pnr,flow/views.tcl,$(LOGS)/equiv_netlist.log)
-	python3 scripts/remove_ports.py --port scan_out $(BUILD)/equiv/netlist.v $(BUILD)/equiv/in/net.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages
-	$(call write_equiv_job,$(BUILD)/equiv/in/job.yaml)
-	$(call run_equiv,$(realpath $(BUILD))/equiv,$(realpath $(LOGS))/equiv.log)
+	python3 scripts/remove_ports.py --port scan_out $(EQUIV)/netlist.v $(EQUIV)/layout/in/net.v
+	cp $(EQUIV)/rtl/in/net.v $(EQUIV)/layout/in/synth.v
+	cp $(EQUIV)/rtl/in/ref.v.boxes $(EQUIV)/layout/in/ref.v.boxes
+	$(call write_equiv_job,$(EQUIV_LAYOUT_JOB),$(EQUIV)/layout/in/job.yaml)
+	$(call run_equiv,$(realpath $(BUILD))/equiv/layout,$(realpath $(LOGS))/equiv_layout.log)
 
 picture:
 	python3 scripts/placement_png.py --def $(LAST_STAGE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out runs/placement.png

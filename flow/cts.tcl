@@ -22,24 +22,34 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # constraints are read again.
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock lead
 # ------------------------------------------------------------------------------
 
-# The tree balances every SRAM clock pin with the flip-flops, which leaves the
-# read data about 0.2 ns of setup at its capture register. Each SRAM clock pin
-# is moved up the tree one buffer at a time, measured after every move, until
-# it leads its balanced arrival by sram_lead, unless the next level would lead
-# by more than sram_most. A leaf buffer left without loads is removed. Hold
-# into the SRAM pins eases by the lead, and address and write data have
-# several ns to spare.
-set sram_lead 0.20
-set sram_most 0.35
+# Each SRAM clock pin must lead the mean clock arrival of its read capture
+# flip-flops by 0.2 to 0.3 ns at the slow corner. The lead is set on global
+# routes, because the placement estimate made the long upper nets of the tree
+# up to 0.3 ns slower than the routed layout. Hold into the SRAM pins eases by
+# the lead, and address and write data have several ns to spare.
+set lead_aim      0.25
+set lead_band     0.02
+set tap_reach     150.0
+set tap_tries     8
+set tap_fanout    8
+set lead_buffer   sg13g2_buf_2
+set buffer_delay  0.11
+
+set_global_route_adjustments
+global_route
+estimate_parasitics -global_routing
 
 proc pin_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc iterm_arrival {iterm} {
+    return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
 proc net_driver {net} {
@@ -51,30 +61,103 @@ proc net_driver {net} {
     return NULL
 }
 
-# Moves the pin to the input net of the buffer that drives it, and removes
-# that buffer once it drives nothing. Returns 0 at the root of the tree, and
-# where the upper net already drives the kit's fanout limit of 8, because the
-# move would add a load to it.
-proc move_up {clock_pin} {
-    set net [$clock_pin getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        return 0
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
     }
-    set buffer [$driver getInst]
-    set upper [[$buffer findITerm A] getNet]
-    set keeps_buffer [expr {[llength [$net getITerms]] > 2}]
-    if {$keeps_buffer && [llength [$upper getITerms]] - 1 >= 8} {
-        return 0
+    return $loads
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    return [list $x $y]
+}
+
+# Nets of the ungated tree, from the clock port down through buffers only, so
+# that no SRAM lands behind a clock gate.
+proc ungated_tree_nets {block} {
+    set nets {}
+    set queue [list [$block findNet clk]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach load [net_loads $net] {
+            set cell [$load getInst]
+            if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                set output [$cell findITerm X]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc mean_capture_arrival {macro} {
+    set total 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach cell [capture_cells [$iterm getNet]] {
+            if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
+                set total [expr {$total + [pin_arrival [$cell getName]/CLK]}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "cts: [$macro getName] has no read capture flip-flop"
+    }
+    return [list [expr {$total / $count}] $count]
+}
+
+# Hangs the clock pin on a tree net, directly or through a lead buffer of its
+# own placed in the channel below the pin. A lead buffer from an earlier try
+# is removed first.
+proc hang_clock_pin {block clock_pin net buffered} {
+    global_route -start_incremental
+    set old [$clock_pin getNet]
+    set name [string map {\\ "" [ _ ] _ . _} [[$clock_pin getInst] getName]]
     $clock_pin disconnect
-    $clock_pin connect $upper
-    if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+    if {$old ne "NULL" && [string match sram_lead_* [$old getName]]} {
+        odb::dbInst_destroy [[net_driver $old] getInst]
+        odb::dbNet_destroy $old
     }
-    estimate_parasitics -placement
-    return 1
+    if {$buffered} {
+        set macro [$clock_pin getInst]
+        set master [[ord::get_db] findMaster $::lead_buffer]
+        set buffer [odb::dbInst_create $block $master sram_lead_buffer_$name]
+        set lead_net [odb::dbNet_create $block sram_lead_$name]
+        lassign [iterm_xy $clock_pin] x y
+        set box [$macro getBBox]
+        set gap [expr {int(10.5 * [$block getDefUnits])}]
+        if {$y < ([$box yMin] + [$box yMax]) / 2} {
+            set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+        } else {
+            set y [expr {[$box yMax] + $gap}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $lead_net
+        $clock_pin connect $lead_net
+    } else {
+        $clock_pin connect $net
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
 
 set macros {}
@@ -83,32 +166,107 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
+set dbu [$block getDefUnits]
 
 set lead_report [open [file join $reports_dir 5_cts.sram_clock.rpt] w]
-puts $lead_report [format "%-48s %9s %9s %9s %6s" macro "tree (ns)" "new (ns)" "lead (ns)" levels]
+puts $lead_report [format "%-44s %8s %12s %9s %9s %9s %6s %s" macro captures "capture (ns)" \
+    "tree (ns)" "new (ns)" "lead (ns)" tries tap]
 foreach inst $macros {
     set name [$inst getName]
     set clock_pin [$inst findITerm A_CLK]
-    set balanced [pin_arrival $name/A_CLK]
-    set levels 0
-    while {$balanced - [pin_arrival $name/A_CLK] < $sram_lead} {
-        set before [$clock_pin getNet]
-        set driver [net_driver $before]
-        if {$driver eq "NULL"} {
-            break
+    set capture [lindex [mean_capture_arrival $inst] 0]
+    set balanced [iterm_arrival $clock_pin]
+    set home [$clock_pin getNet]
+    lassign [iterm_xy $clock_pin] pin_x pin_y
+
+    # Nearby tree nets with room for one more load, each direct and through a
+    # lead buffer, ranked by the arrival at their load nearest the pin.
+    set ranked {}
+    foreach net [ungated_tree_nets $block] {
+        set loads [net_loads $net]
+        if {[string match sram_lead_* [$net getName]]} {
+            continue
         }
-        # The input of the driving buffer tells the lead of the next level.
-        set next_lead [expr {$balanced - [pin_arrival [[$driver getInst] getName]/A]}]
-        if {$next_lead > $sram_most || ![move_up $clock_pin]} {
-            break
+        if {$net ne $home && [llength $loads] >= $tap_fanout} {
+            continue
         }
-        incr levels
+        set nearest $clock_pin
+        set distance 0.0
+        if {$net ne $home} {
+            set distance 1e30
+            foreach load $loads {
+                lassign [iterm_xy $load] x y
+                set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+                if {$span < $distance} {
+                    set distance $span
+                    set nearest $load
+                }
+            }
+        }
+        if {$distance > $tap_reach} {
+            continue
+        }
+        set arrival [iterm_arrival $nearest]
+        foreach buffered {0 1} {
+            set miss [expr {abs($capture - $arrival - $buffered * $buffer_delay - $lead_aim)}]
+            lappend ranked [list $miss $net $buffered]
+        }
     }
-    set now [pin_arrival $name/A_CLK]
-    puts $lead_report [format "%-48s %9.3f %9.3f %9.3f %6d" $name $balanced $now [expr {$balanced - $now}] $levels]
+    set ranked [lsort -real -index 0 $ranked]
+
+    # Each try is measured on its own routes, and the pin ends on the best one.
+    set best [list [expr {abs($capture - $balanced - $lead_aim)}] $home 0]
+    set tries 0
+    foreach candidate [lrange $ranked 0 [expr {$tap_tries - 1}]] {
+        if {[lindex $best 0] <= $lead_band} {
+            break
+        }
+        lassign $candidate predicted net buffered
+        if {$net eq $home && !$buffered} {
+            continue
+        }
+        hang_clock_pin $block $clock_pin $net $buffered
+        incr tries
+        set lead [expr {[lindex [mean_capture_arrival $inst] 0] - [iterm_arrival $clock_pin]}]
+        set miss [expr {abs($lead - $lead_aim)}]
+        puts [format "cts: %s on %s%s leads by %.3f ns" $name [$net getName] [expr {$buffered ? " through a buffer" : ""}] $lead]
+        if {$miss < [lindex $best 0]} {
+            set best [list $miss $net $buffered]
+        }
+    }
+    lassign $best miss net buffered
+    if {$tries > 0} {
+        hang_clock_pin $block $clock_pin $net $buffered
+    }
+
+    # A leaf buffer that served the SRAM alone is removed.
+    if {$net ne $home && [llength [net_loads $home]] == 0} {
+        global_route -start_incremental
+        odb::dbInst_destroy [[net_driver $home] getInst]
+        odb::dbNet_destroy $home
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+
+    lassign [mean_capture_arrival $inst] capture captures
+    set now [iterm_arrival $clock_pin]
+    set tap [$net getName]
+    if {$buffered} {
+        set tap "$tap, buffered"
+    }
+    puts $lead_report [format "%-44s %8d %12.3f %9.3f %9.3f %9.3f %6d %s" $name $captures $capture \
+        $balanced $now [expr {$capture - $now}] $tries $tap]
 }
 close $lead_report
 puts [exec cat [file join $reports_dir 5_cts.sram_clock.rpt]]
+
+# Repair takes out buffers that it finds of no use, so the lead buffers are
+# kept from it.
+set lead_buffers [get_cells -quiet sram_lead_buffer_*]
+if {[llength $lead_buffers]} {
+    set_dont_touch $lead_buffers
+}
+estimate_parasitics -placement
 
 report_clock_skew > [file join $reports_dir 5_cts.skew.rpt]
 

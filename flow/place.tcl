@@ -32,29 +32,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set capture_gap [expr {int(10.5 * $dbu)}]
 
-# Cells on the way from an SRAM output to the flip-flops that capture it.
-proc capture_cells {net} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-            continue
-        }
-        set cell [$load getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] eq "D"} {
-            lappend found $cell
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            lappend found $cell
-            foreach out [$cell getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    set found [concat $found [capture_cells [$out getNet]]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
 set moved_captures 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {

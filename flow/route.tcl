@@ -11,12 +11,7 @@ load_stage 5_cts
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Metal2 is the crowded layer under the cell pins, so it gives up most of its
-# capacity to keep detailed routing fast.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-
+set_global_route_adjustments
 global_route -congestion_report_file [file join $reports_dir 6_congestion.rpt]
 
 # ------------------------------------------------------------------------------

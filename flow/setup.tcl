@@ -55,6 +55,37 @@ proc load_settings {} {
         -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Metal2 is the crowded layer under the cell pins, so it gives up most of its
+# capacity to keep detailed routing fast.
+proc set_global_route_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+}
+
+# Cells on the way from an SRAM output to the flip-flops that capture it.
+proc capture_cells {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_*df* $master] && [[$load getMTerm] getName] eq "D"} {
+            lappend found $cell
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            lappend found $cell
+            foreach out [$cell getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set found [concat $found [capture_cells [$out getNet]]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc save_stage {name} {
     write_db  [stage_path $name odb]
     write_def [stage_path $name def]

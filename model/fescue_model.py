@@ -732,6 +732,11 @@ class FescueModel:
         self.error_events = []
         self.status = 0
 
+        # With free_handover set, a tile abandoned inside the handover window
+        # is reported as optional instead of refusing the stream
+        self.free_handover = False
+        self.optional_reports = []
+
         self.accepted_frames = 0
         self.blur_run = 0
         self.state = "idle"
@@ -877,6 +882,7 @@ class FescueModel:
         config = frame.config
         taken = len(frame.words)
         tiles = []
+        optional = []
         for row in range(config.tiles_y):
             line = last_measured_line(row, config) + MARGIN
             for col in range(config.tiles_x):
@@ -885,13 +891,33 @@ class FescueModel:
                 newest = line * config.pairs_per_line + last_pair + 2
                 if taken >= newest + 1 + HANDOVER_LAST:
                     tiles.append((row, col))
+                elif taken > newest + HANDOVER_FIRST and self.free_handover:
+                    optional.append((row, col))
                 elif taken > newest + HANDOVER_FIRST:
                     raise TimingDependent(
                         f"frame {frame.number} abandoned after {taken} pairs, "
                         f"while tile {row},{col} may be handed to tile "
                         "statistics")
         self._report_tiles(frame, tiles)
+        self._report_optional(frame, optional)
         self.frame = None
+
+    def _report_optional(self, frame, tiles):
+        """Report tiles whose handover is free, one report each.
+
+        Their drift state is unknown afterwards, so the store word is
+        forgotten until the baseline is written again. A drift event would
+        leave STATUS open, so it is refused.
+        """
+        for row, col in tiles:
+            first = len(self.records)
+            status = self.status
+            self._report_tiles(frame, [(row, col)])
+            if self.status != status or decode_record(0, self.records[first])["event"]:
+                raise TimingDependent(f"optional report of tile {row},{col} "
+                                      "raises a drift event")
+            self.optional_reports.append(first)
+            self.store[tile_index(row, col)] = None
 
     def _report_tiles(self, frame, tiles):
         tiles = list(tiles)

@@ -420,6 +420,19 @@ def test_handover_window_is_refused(scene_frames):
         model.send_segment(scene_frames[1], gap=2)
 
 
+def test_free_handover_gives_an_optional_report(scene_frames):
+    model = model_ready()
+    model.free_handover = True
+    model.send_segment(scene_frames[0][:99 * 192 + 47 + 2 + 25])
+    model.send_segment(scene_frames[1][:2], gap=2)
+    assert model.optional_reports == [0] and len(model.records) == 3
+    head = fm.decode_record(0, model.records[0])
+    assert (head["frame"], head["row"], head["col"]) == (0, 0, 0)
+    assert model.read_baseline(fm.tile_index(0, 0)) is None
+    with pytest.raises(ValueError):
+        model.send_segment(scene_frames[1][2:], continued=True)
+
+
 def test_abandon_reports_handed_tiles_only(scene_frames):
     model = model_ready()
     model.send_segment(scene_frames[0][:99 * 192 + 110])

@@ -11,7 +11,7 @@ module fescue_dfm_tb;
   // ==========================================================================
 
   localparam int  OPS_MAX        = 4096;
-  localparam int  PAIRS_MAX      = 262144;
+  localparam int  PAIRS_MAX      = 393216;
   localparam int  RECORDS_MAX    = 16384;
   localparam int  FRAMES_MAX     = 64;
   localparam int  TILE_SLOTS     = 512;
@@ -68,6 +68,7 @@ module fescue_dfm_tb;
   localparam logic [7:0] OP_RECORDS  = 8'h05;
   localparam logic [7:0] OP_STATUS   = 8'h06;
   localparam logic [7:0] OP_OVERLAP  = 8'h07;
+  localparam logic [7:0] OP_OPTIONAL = 8'h08;
   localparam logic [7:0] OP_END      = 8'hFF;
 
   // Probe pairs, {qualifier, luma} of mid grey on both pixels
@@ -259,7 +260,7 @@ module fescue_dfm_tb;
     case_records = 0;
     case_pairs   = 0;
     for (index = 0; index < OPS_MAX && ops[index][63:56] != OP_END; index++) begin
-      if (ops[index][63:56] == OP_RECORDS)
+      if (ops[index][63:56] == OP_RECORDS || ops[index][63:56] == OP_OPTIONAL)
         case_records += int'(ops[index][31:0]);
       if (ops[index][63:56] == OP_SEGMENT)
         case_pairs += int'(ops[index][31:0]);
@@ -903,6 +904,28 @@ module fescue_dfm_tb;
     record_index = target;
   endtask
 
+  // A report whose handover the abandon may or may not have met: when it
+  // arrives it must be exact, and when it does not its records are skipped
+  task automatic expect_optional_report(input int count);
+    longint arrived;
+    while (!case_abort && (clk_edges < last_pair_edge + 600 || clk_edges < last_record_edge + 600))
+      @(posedge clk);
+    if (case_abort)
+      return;
+    arrived = received_count - stream_base - record_index;
+    check(arrived == 0 || arrived == count,
+          $sformatf("optional report: %0d records arrived, expected none or %0d", arrived, count));
+    if (arrived == 0) begin
+      stream_base -= count;
+      $display("%0.3f ns: optional report not sent", $realtime);
+    end else begin
+      for (int index = record_index; index < record_index + count && stream_base + index < received_count; index++)
+        compare_record(index);
+      $display("%0.3f ns: optional report sent", $realtime);
+    end
+    record_index += count;
+  endtask
+
   task automatic expect_status(input logic [5:0] bits);
     logic [31:0] value;
     logic [5:0]  expected;
@@ -958,6 +981,8 @@ module fescue_dfm_tb;
       end
       OP_RECORDS:
         expect_records(int'(data));
+      OP_OPTIONAL:
+        expect_optional_report(int'(data));
       OP_STATUS: begin
         apb_claim();
         expect_status(data[5:0]);

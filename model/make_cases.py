@@ -31,6 +31,12 @@ GAP_NONE = 2
 
 NO_LIMIT = 0x7FFF
 
+# Tap sets k0..k3 with kernel sums of 2 and -2. Every tap of either set has
+# at least three negative radix-4 digits, and the two sets together have one
+# in every place of every tap.
+SIGNED_SET_A = (-280, -133, 138, 136)
+SIGNED_SET_B = (182, 182, -137, -137)
+
 # ----------------------------------------------------------------------------
 # Configuration
 # ----------------------------------------------------------------------------
@@ -283,6 +289,10 @@ def case_commit(band_count):
     frame_a = frames.capture(scene[:, :384], 4011, 0.9)
     chart = frames.sensor(frames.step_chart(480, 192, (1, 2, 4), 411,
                                             low=40.0, high=4000.0), 4110)
+    signed_scene = frames.natural_scene(384, 192, 1301)
+    signed_factory = frames.capture(signed_scene, 1300, 0.7)
+    signed_frames = [frames.capture(signed_scene, 1302 + k, 0.8)
+                     for k in range(2)]
 
     def build(case, limits):
         first = registers(band_count, limits=limits)
@@ -320,6 +330,26 @@ def case_commit(band_count):
         case.expect_records(3 * tile_count(extreme))
         case.expect_status()
 
+        # Two frames whose coefficient sets together give every tap a
+        # negative radix-4 digit in each of its five places, with ratios
+        # kept below saturation. OFFSET_LIMIT 255 also measures edges whose
+        # crossings lie far from the fitted peak, down to the first sample.
+        for sets, frame in zip(((SIGNED_SET_A, SIGNED_SET_B, SIGNED_SET_A),
+                                (SIGNED_SET_B, SIGNED_SET_A, SIGNED_SET_B)),
+                               signed_frames):
+            signed = registers(band_count, offset_limit=255, limits=limits)
+            for band in range(band_count):
+                k0, k1, k2, k3 = (tap & 0x3FF for tap in sets[band % 3])
+                signed[fm.band_register(band, 0)] = k0 | (k1 << 16)
+                signed[fm.band_register(band, 1)] = k2 | (k3 << 16)
+            for address in sorted(signed):
+                case.write(address, signed[address])
+            case.commit()
+            case.baselines(factory_baselines(signed_factory, signed,
+                                             band_count))
+            case.segment(frame.pairs())
+            case.expect_records(3 * tile_count(signed))
+            case.expect_status()
     return with_limits(build, band_count)
 
 

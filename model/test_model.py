@@ -517,3 +517,21 @@ def test_missing_saturation_is_caught(monkeypatch):
         return 0 if b == 0 else (65536 * a) // b
     monkeypatch.setattr(fm, "frac16", unsaturated)
     assert frac16_mismatches() != []
+
+
+def negative_digit_places(tap):
+    """Places of the negative digits of a 10-bit tap in radix-4 Booth code."""
+    bits = (tap & 0x3FF) << 1
+    return {place for place in range(5)
+            if (bits >> (2 * place)) & 0x7 in (0b100, 0b101, 0b110)}
+
+
+def test_signed_sets_reach_every_negative_digit():
+    import make_cases
+    sets = (make_cases.SIGNED_SET_A, make_cases.SIGNED_SET_B)
+    for taps in sets:
+        assert abs(taps[0] + 2 * sum(taps[1:])) <= 2
+        assert all(-512 <= tap <= 511 for tap in taps)
+    for index in range(4):
+        places = set().union(*(negative_digit_places(taps[index]) for taps in sets))
+        assert places == set(range(5)), index

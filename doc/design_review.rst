@@ -240,3 +240,48 @@ specification before the units were finished.
      - low
      - The pin registers load every cycle (specification 6.1).
      - ``test=gaps``
+
+4 Test gaps
+===========
+
+Three mutants of the sign-off mutant check change no port in any cycle, so
+no test can catch them. They stay as survivors, which the check's bars
+allow for. They are given in the following table, numbered as in the
+check's mutant list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Reason no port shows it
+   * - 5
+     - ``tile_accumulator``: ``prefetch_wanted`` stuck at 1 where
+       ``done_col + 2 == tiles_x``
+     - In the last measured line of a tile row the tile after next is
+       column 0 of the next tile row, whose reload is replaced by zero in
+       its first measured line. The mutant reads the slot into the swap
+       buffer anyway. At the next swap the buffer moves into the working
+       sums, which the next measured pair replaces by zero because it is
+       the first of a tile row, and no job is taken from them meanwhile.
+       The longer sequence (11 steps instead of 3) ends long before that
+       swap (46 advances or more), and a read leaves the macro unchanged.
+       No sum, job or cycle changes.
+   * - 108
+     - ``tile_accumulator``: ``done_line_last`` stuck at 0
+     - The register is read only by the prefetch choice after the last two
+       tiles of a line. The mutant adds the same unneeded prefetch as
+       mutant 5 after both of them in every last measured line. After the
+       last tile of a frame the sequence may run on into the next frame's
+       advances, where it again fills only the buffer, lines before that
+       frame's first swap. The prefetched column 1 is dropped at that swap
+       in the same way, since column 1 also starts from zero.
+   * - 96
+     - ``tile_statistics``: ``step == 6'd21`` stuck at 1, so the sharpness
+       sum adds a product in every step of a job
+     - ``mac_weight`` is zero except in the cycle after each ratio result,
+       so ``product`` is zero in every step but 12, 21 and 30, and the extra
+       additions add zero. A job starts only while tile statistics is idle
+       (jobs come at least 46 cycles apart and each takes 39), so no product
+       of an earlier job is left in the pipeline.

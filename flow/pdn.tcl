@@ -27,12 +27,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal1 straps are the block's supply pins, where the chip grid on
 # TopMetal2 lands. No ring is built, since TopMetal2 belongs to that grid.
 # Most of the static drop lies along the Metal1 rails between two straps of a
-# net and grows with the square of the pitch. At 60 um the band filters
-# dropped 4.1% at the slow corner with the default activity, so the pitch is
-# 40 um, for about 1.8%.
+# net, and grows with the square of the pitch, the rest in the via stacks. At
+# the slow corner with the default activity the band filters dropped 4.1% at
+# a pitch of 60 um and 2.3% at 40 um, so the pitch is 36 um, for about 1.9%.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch 40.0 -offset 20.0 -spacing 16.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch 36.0 -offset 20.0 -spacing 14.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------

@@ -29,17 +29,20 @@ read_sdc $env(SDC_FILE)
 
 # Each SRAM clock pin must lead the mean clock arrival of its read capture
 # flip-flops by 0.2 to 0.3 ns at the slow corner. The lead is set on global
-# routes, because the placement estimate made the long upper nets of the tree
-# up to 0.3 ns slower than the routed layout. Hold into the SRAM pins eases by
-# the lead, and address and write data have several ns to spare.
+# routes priced by the extraction rules. The placement estimate made the long
+# trunks of the tree up to 0.3 ns slower than the routed layout, and global
+# routes priced by the platform's layer values up to 0.2 ns. Hold into the
+# SRAM pins eases by the lead, and address and write data have several ns to
+# spare.
 set lead_aim      0.25
 set lead_band     0.02
-set tap_reach     150.0
-set tap_tries     8
+set tap_reach     200.0
+set tap_tries     10
 set tap_fanout    8
 set lead_buffer   sg13g2_buf_2
 set buffer_delay  0.11
 
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 set_global_route_adjustments
 global_route
 estimate_parasitics -global_routing
@@ -123,39 +126,42 @@ proc mean_capture_arrival {macro} {
     return [list [expr {$total / $count}] $count]
 }
 
-# Hangs the clock pin on a tree net, directly or through a lead buffer of its
-# own placed in the channel below the pin. A lead buffer from an earlier try
-# is removed first.
-proc hang_clock_pin {block clock_pin net buffered} {
+# Hangs the clock pin on a tree net, directly or through a chain of lead
+# buffers of its own placed in the channel beside the pin. The lead buffers
+# of an earlier try are removed first.
+proc hang_clock_pin {block clock_pin net buffers} {
     global_route -start_incremental
-    set old [$clock_pin getNet]
     set name [string map {\\ "" [ _ ] _ . _} [[$clock_pin getInst] getName]]
+    set old [$clock_pin getNet]
     $clock_pin disconnect
-    if {$old ne "NULL" && [string match sram_lead_* [$old getName]]} {
-        odb::dbInst_destroy [[net_driver $old] getInst]
+    while {$old ne "NULL" && [string match sram_lead_* [$old getName]]} {
+        set buffer [[net_driver $old] getInst]
+        set upper [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
         odb::dbNet_destroy $old
+        set old $upper
     }
-    if {$buffered} {
-        set macro [$clock_pin getInst]
-        set master [[ord::get_db] findMaster $::lead_buffer]
-        set buffer [odb::dbInst_create $block $master sram_lead_buffer_$name]
-        set lead_net [odb::dbNet_create $block sram_lead_$name]
-        lassign [iterm_xy $clock_pin] x y
-        set box [$macro getBBox]
-        set gap [expr {int(10.5 * [$block getDefUnits])}]
-        if {$y < ([$box yMin] + [$box yMax]) / 2} {
-            set y [expr {[$box yMin] - $gap - [$master getHeight]}]
-        } else {
-            set y [expr {[$box yMax] + $gap}]
-        }
-        $buffer setLocation $x $y
+
+    set master [[ord::get_db] findMaster $::lead_buffer]
+    set macro [$clock_pin getInst]
+    lassign [iterm_xy $clock_pin] x y
+    set box [$macro getBBox]
+    set gap [expr {int(10.5 * [$block getDefUnits])}]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+    } else {
+        set y [expr {[$box yMax] + $gap}]
+    }
+    for {set index 0} {$index < $buffers} {incr index} {
+        set buffer [odb::dbInst_create $block $master sram_lead_buffer_${name}_$index]
+        set lead_net [odb::dbNet_create $block sram_lead_${name}_$index]
+        $buffer setLocation [expr {$x + $index * [$master getWidth]}] $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $lead_net
-        $clock_pin connect $lead_net
-    } else {
-        $clock_pin connect $net
+        set net $lead_net
     }
+    $clock_pin connect $net
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
@@ -179,8 +185,9 @@ foreach inst $macros {
     set home [$clock_pin getNet]
     lassign [iterm_xy $clock_pin] pin_x pin_y
 
-    # Nearby tree nets with room for one more load, each direct and through a
-    # lead buffer, ranked by the arrival at their load nearest the pin.
+    # Nearby tree nets with room for one more load, each direct and through
+    # one or two lead buffers, ranked by the arrival at their load nearest the
+    # pin.
     set ranked {}
     foreach net [ungated_tree_nets $block] {
         set loads [net_loads $net]
@@ -207,9 +214,9 @@ foreach inst $macros {
             continue
         }
         set arrival [iterm_arrival $nearest]
-        foreach buffered {0 1} {
-            set miss [expr {abs($capture - $arrival - $buffered * $buffer_delay - $lead_aim)}]
-            lappend ranked [list $miss $net $buffered]
+        foreach buffers {0 1 2} {
+            set miss [expr {abs($capture - $arrival - $buffers * $buffer_delay - $lead_aim)}]
+            lappend ranked [list $miss $net $buffers]
         }
     }
     set ranked [lsort -real -index 0 $ranked]
@@ -221,22 +228,22 @@ foreach inst $macros {
         if {[lindex $best 0] <= $lead_band} {
             break
         }
-        lassign $candidate predicted net buffered
-        if {$net eq $home && !$buffered} {
+        lassign $candidate predicted net buffers
+        if {$net eq $home && !$buffers} {
             continue
         }
-        hang_clock_pin $block $clock_pin $net $buffered
+        hang_clock_pin $block $clock_pin $net $buffers
         incr tries
         set lead [expr {[lindex [mean_capture_arrival $inst] 0] - [iterm_arrival $clock_pin]}]
         set miss [expr {abs($lead - $lead_aim)}]
-        puts [format "cts: %s on %s%s leads by %.3f ns" $name [$net getName] [expr {$buffered ? " through a buffer" : ""}] $lead]
+        puts [format "cts: %s on %s through %d buffers leads by %.3f ns" $name [$net getName] $buffers $lead]
         if {$miss < [lindex $best 0]} {
-            set best [list $miss $net $buffered]
+            set best [list $miss $net $buffers]
         }
     }
-    lassign $best miss net buffered
+    lassign $best miss net buffers
     if {$tries > 0} {
-        hang_clock_pin $block $clock_pin $net $buffered
+        hang_clock_pin $block $clock_pin $net $buffers
     }
 
     # A leaf buffer that served the SRAM alone is removed.
@@ -251,8 +258,8 @@ foreach inst $macros {
     lassign [mean_capture_arrival $inst] capture captures
     set now [iterm_arrival $clock_pin]
     set tap [$net getName]
-    if {$buffered} {
-        set tap "$tap, buffered"
+    if {$buffers} {
+        set tap "$tap, $buffers buffers"
     }
     puts $lead_report [format "%-44s %8d %12.3f %9.3f %9.3f %9.3f %6d %s" $name $captures $capture \
         $balanced $now [expr {$capture - $now}] $tries $tap]

@@ -165,6 +165,7 @@ layout-picture: $(BUILD)/7_final.odb
 # ------------------------------------------------------------------------------
 
 CHECKS := $(BUILD)/checks
+LIMITS := signoff/$(DESIGN).limits.toml
 MACRO_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 
 check-skew: $(VIEWS)/$(DESIGN).v
@@ -175,11 +176,17 @@ check-enable: $(VIEWS)/$(DESIGN).v
 	python3 scripts/enable_fanout.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
 	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report runs/enable_fanout.rst
 
+check-lead: $(VIEWS)/$(DESIGN).v
+	python3 scripts/sram_lead.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	    --slow-libs $(SLOW_LIB_FILES) --report $(CHECKS)/sram_lead.rpt
+
 check-em: $(BUILD)/7_final.odb
 	@mkdir -p $(CHECKS)
 	$(call run_pnr,flow/grid_current.tcl,$(LOGS)/grid_current.log)
 	python3 scripts/em_check.py --tech-lef $(TECH_LEF) --def $(BUILD)/7_final.def \
-	    --current $(REPORTS)/VDD.current.csv $(REPORTS)/VSS.current.csv --report $(CHECKS)/em.rpt
+	    --current $(REPORTS)/VDD.current.csv $(REPORTS)/VSS.current.csv \
+	    --voltage VDD=$(REPORTS)/VDD.voltage.csv VSS=$(REPORTS)/VSS.voltage.csv \
+	    --liberty $(firstword $(SLOW_LIB_FILES)) --limits $(LIMITS) --report $(CHECKS)/em.rpt
 
 check-tm2: $(BUILD)/$(DESIGN).gds
 	@mkdir -p $(CHECKS)
@@ -191,7 +198,7 @@ check-utilization:
 	    --lef $(MACRO_LEFS) --report $(CHECKS)/utilization.rpt
 
 # Every check runs, and the target fails if any of them did.
-LAYOUT_CHECKS := check-skew check-enable check-em check-tm2 check-utilization
+LAYOUT_CHECKS := check-skew check-lead check-enable check-em check-tm2 check-utilization
 layout-checks:
 	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	    echo "layout checks: $$failed of $(words $(LAYOUT_CHECKS)) failed"; test $$failed -eq 0
@@ -220,6 +227,14 @@ check-skew-bad:
 	    --sdc $(BAD)/clock_skew_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
 	    --report $(BAD_OUT)/clock_skew.rpt,$(BAD_OUT)/clock_skew.log)
 
+# One SRAM clock leads its capture by 0.5 ns, one lags it and one leads by
+# 0.25 ns: exactly the first two must fail.
+check-lead-bad:
+	@$(call refused,python3 scripts/sram_lead.py --netlist $(BAD)/sram_lead_bad/bad.v \
+	    --sdc $(BAD)/sram_lead_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) \
+	    --report $(BAD_OUT)/sram_lead.rpt,$(BAD_OUT)/sram_lead.log)
+	@grep -q "^right_sram .* pass$$" $(BAD_OUT)/sram_lead.log && grep -q "^sram_lead: 1 passed, 2 failed$$" $(BAD_OUT)/sram_lead.log
+
 check-enable-bad:
 	@$(call refused,python3 scripts/enable_fanout.py --netlist $(BAD)/enable_fanout_bad/bad.v \
 	    --sdc $(BAD)/enable_fanout_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
@@ -228,6 +243,17 @@ check-enable-bad:
 check-em-bad:
 	@$(call refused,python3 scripts/em_check.py --tech-lef $(TECH_LEF) --def $(BAD)/em_check_bad/bad.def \
 	    --current $(BAD)/em_check_bad/bad.current.csv --report $(BAD_OUT)/em.rpt,$(BAD_OUT)/em_check.log)
+
+# Currents within their limits and a VDD rail that drops 4%: the drop alone
+# must fail.
+check-ir-bad:
+	@$(call refused,python3 scripts/em_check.py --tech-lef $(TECH_LEF) --def $(BAD)/em_check_bad/bad.def \
+	    --current $(BAD)/ir_drop_bad/ok.current.csv \
+	    --voltage VDD=$(BAD)/ir_drop_bad/bad.VDD.voltage.csv VSS=$(BAD)/ir_drop_bad/ok.VSS.voltage.csv \
+	    --liberty $(firstword $(SLOW_LIB_FILES)) --limits $(LIMITS) \
+	    --report $(BAD_OUT)/ir_drop.rpt,$(BAD_OUT)/ir_drop.log)
+	@grep -q "^VDD .* FAIL " $(BAD_OUT)/ir_drop.log && grep -q "^VSS .* pass " $(BAD_OUT)/ir_drop.log \
+	    && grep -q "^em_check: 2 passed, 1 failed$$" $(BAD_OUT)/ir_drop.log
 
 check-tm2-bad:
 	@mkdir -p $(BAD_OUT)
@@ -240,7 +266,8 @@ check-utilization-bad:
 	@$(call refused,python3 scripts/utilization.py --floorplan-def $(BAD)/utilization_bad/bad.def \
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
-BAD_CHECKS := check-floorplan-bad check-skew-bad check-enable-bad check-em-bad check-tm2-bad check-utilization-bad
+BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
+              check-utilization-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \

@@ -1,20 +1,27 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# em_check.py : supply grid currents against the LEF's DC limits
+# em_check.py : supply grid currents and static drop against limits
 # ==============================================================================
 
 import argparse
 import csv
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--current", nargs="+", required=True)
+parser.add_argument("--voltage", nargs="*", default=[], metavar="NET=FILE")
+parser.add_argument("--ground", nargs="*", default=["VSS"])
+parser.add_argument("--liberty", help="Liberty file whose nom_voltage is the supply")
+parser.add_argument("--limits", help="sign-off limits with [limits] ir_drop_pct")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
+if arguments.voltage and not (arguments.liberty and arguments.limits):
+    parser.error("--voltage needs --liberty and --limits")
 
 
 # ------------------------------------------------------------------------------
@@ -171,12 +178,58 @@ lines.append(f"{unmatched} pieces without a matching wire or via, taken at the n
 lines.append(f"{len(over)} pieces over their limit")
 for checked, ratio, x, y in sorted(over, key=lambda item: -item[1])[:20]:
     lines.append(f"  {checked} at ({x:.2f}, {y:.2f}): {100 * ratio:.0f}% of the limit")
+if not worst:
+    sys.exit("em_check: no current was read")
+failed = 1 if over else 0
+passed = 1 - failed
+
+
+# ------------------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------------------
+
+# The drop of a supply net is taken from its lowest cell pin, and that of a
+# ground net from its highest, against the supply of the Liberty corner that
+# the grid analysis ran at.
+if arguments.voltage:
+    nominal = re.search(r"nom_voltage\s*:\s*([0-9.]+)", Path(arguments.liberty).read_text())
+    if not nominal:
+        sys.exit(f"em_check: {arguments.liberty} has no nom_voltage")
+    supply = float(nominal.group(1))
+    limit_pct = tomllib.loads(Path(arguments.limits).read_text())["limits"]["ir_drop_pct"]
+    lines.append("")
+    lines.append(f"{'net':6s} {'pins':>8s} {'worst (V)':>10s} {'drop (mV)':>10s} {'drop':>7s} {'limit':>7s}  "
+                 f"{'result':6s}  where")
+    for entry in arguments.voltage:
+        net, _, path = entry.partition("=")
+        if not path:
+            sys.exit(f"em_check: --voltage {entry} is not NET=FILE")
+        ground = net in arguments.ground
+        pins = 0
+        worst = None
+        for row in csv.DictReader(open(path)):
+            try:
+                volts = float(row["Voltage"])
+                place = f"{row['Instance']} ({float(row['X location']):.2f}, {float(row['Y location']):.2f})"
+            except (KeyError, TypeError, ValueError):
+                sys.exit(f"em_check: unreadable row in {path}: {row}")
+            pins += 1
+            drop = volts if ground else supply - volts
+            if worst is None or drop > worst[0]:
+                worst = (drop, volts, place)
+        if worst is None:
+            sys.exit(f"em_check: {path} holds no pin voltage")
+        drop_pct = 100 * worst[0] / supply
+        verdict = "pass" if drop_pct <= limit_pct else "FAIL"
+        passed += verdict == "pass"
+        failed += verdict == "FAIL"
+        lines.append(f"{net:6s} {pins:8d} {worst[1]:10.4f} {1000 * worst[0]:10.1f} {drop_pct:6.2f}% "
+                     f"{limit_pct:6.2f}%  {verdict:6s}  {worst[2]}")
+    lines.append(f"supply {supply:.2f} V from {Path(arguments.liberty).name}")
+
 report = "\n".join(lines) + "\n"
 Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
 Path(arguments.report).write_text(report)
 print(report, end="")
-if not worst:
-    sys.exit("em_check: no current was read")
-failed = 1 if over else 0
-print(f"em_check: {1 - failed} passed, {failed} failed")
-sys.exit(failed)
+print(f"em_check: {passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)

@@ -1,0 +1,68 @@
+# ==============================================================================
+# sram_lead.tcl : SRAM and capture clock arrivals, one corner
+# ==============================================================================
+
+foreach lib $env(LIBS) {
+    read_liberty $lib
+}
+read_verilog $env(NETLIST)
+link_design $env(TOP)
+
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
+if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+    read_spef $env(SPEF)
+}
+
+# Asked for an arrival before any report, the timer crashed on a netlist
+# without parasitics, so the timing is brought up to date first.
+report_tns > /dev/null
+
+# ------------------------------------------------------------------------------
+# Read capture flip-flops
+# ------------------------------------------------------------------------------
+
+# Flip-flops fed from a read data pin with nothing but buffers and inverters
+# between.
+proc capture_flops {net} {
+    set found {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_*df* $master]} {
+            lappend found $cell
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                set found [concat $found [capture_flops [get_nets -of_objects $output]]]
+            }
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+set out [open $env(OUT) w]
+puts $out "macro\tsram_ns\tcapture\tcapture_ns"
+foreach macro [get_cells -filter "ref_name =~ $env(MACRO_PATTERN)"] {
+    set name [get_full_name $macro]
+    set sram [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set captures {}
+    foreach pin [get_pins $name/A_DOUT*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            set captures [concat $captures [capture_flops $net]]
+        }
+    }
+    if {![llength $captures]} {
+        puts $out "$name\t$sram\t-\t-"
+    }
+    foreach cell $captures {
+        set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+        puts $out "$name\t$sram\t[get_full_name $cell]\t[get_property $clock_pin arrival_max_rise]"
+    }
+}
+close $out

@@ -39,6 +39,7 @@ set lead_band     0.02
 set tap_reach     200.0
 set tap_tries     10
 set tap_fanout    8
+set lead_slew     0.15
 set lead_buffer   sg13g2_buf_2
 set buffer_delay  0.11
 
@@ -166,24 +167,36 @@ proc hang_clock_pin {block clock_pin net buffers} {
     estimate_parasitics -global_routing
 }
 
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
+# The tap at the top of the pin's chain of lead buffers, and their number.
+proc current_tap {clock_pin} {
+    set net [$clock_pin getNet]
+    set buffers 0
+    while {[string match sram_lead_* [$net getName]]} {
+        set net [[[net_driver $net] getInst] findITerm A]
+        set net [$net getNet]
+        incr buffers
     }
+    return [list $net $buffers]
 }
-set dbu [$block getDefUnits]
 
-set lead_report [open [file join $reports_dir 5_cts.sram_clock.rpt] w]
-puts $lead_report [format "%-44s %8s %12s %9s %9s %9s %6s %s" macro captures "capture (ns)" \
-    "tree (ns)" "new (ns)" "lead (ns)" tries tap]
-foreach inst $macros {
+proc measured_miss {inst clock_pin} {
+    set pin_name [$inst getName]/A_CLK
+    set lead [expr {[lindex [mean_capture_arrival $inst] 0] - [pin_arrival $pin_name]}]
+    if {[get_property [get_pins $pin_name] slew_max_rise] > $::lead_slew} {
+        return [list 1e9 $lead]
+    }
+    return [list [expr {abs($lead - $::lead_aim)}] $lead]
+}
+
+# Tries the taps of one SRAM clock pin and leaves it on the best one
+# measured. Returns the number of tries.
+proc set_sram_lead {block inst} {
     set name [$inst getName]
     set clock_pin [$inst findITerm A_CLK]
     set capture [lindex [mean_capture_arrival $inst] 0]
-    set balanced [iterm_arrival $clock_pin]
-    set home [$clock_pin getNet]
+    lassign [current_tap $clock_pin] home home_buffers
     lassign [iterm_xy $clock_pin] pin_x pin_y
+    set dbu [$block getDefUnits]
 
     # Nearby tree nets with room for one more load, each direct and through
     # one or two lead buffers, ranked by the arrival at their load nearest the
@@ -191,51 +204,45 @@ foreach inst $macros {
     set ranked {}
     foreach net [ungated_tree_nets $block] {
         set loads [net_loads $net]
-        if {[string match sram_lead_* [$net getName]]} {
+        if {[string match sram_lead_* [$net getName]] || [llength $loads] >= $::tap_fanout} {
             continue
         }
-        if {$net ne $home && [llength $loads] >= $tap_fanout} {
-            continue
-        }
-        set nearest $clock_pin
-        set distance 0.0
-        if {$net ne $home} {
-            set distance 1e30
-            foreach load $loads {
-                lassign [iterm_xy $load] x y
-                set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-                if {$span < $distance} {
-                    set distance $span
-                    set nearest $load
-                }
+        set nearest {}
+        set distance 1e30
+        foreach load $loads {
+            lassign [iterm_xy $load] x y
+            set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$span < $distance} {
+                set distance $span
+                set nearest $load
             }
         }
-        if {$distance > $tap_reach} {
+        if {$nearest eq {} || $distance > $::tap_reach} {
             continue
         }
         set arrival [iterm_arrival $nearest]
         foreach buffers {0 1 2} {
-            set miss [expr {abs($capture - $arrival - $buffers * $buffer_delay - $lead_aim)}]
+            set miss [expr {abs($capture - $arrival - $buffers * $::buffer_delay - $::lead_aim)}]
             lappend ranked [list $miss $net $buffers]
         }
     }
     set ranked [lsort -real -index 0 $ranked]
 
-    # Each try is measured on its own routes, and the pin ends on the best one.
-    set best [list [expr {abs($capture - $balanced - $lead_aim)}] $home 0]
+    # Each try is measured on its own routes, and the pin ends on the best
+    # one. A tap that leaves the pin's slew over lead_slew is refused.
+    set best [list [lindex [measured_miss $inst $clock_pin] 0] $home $home_buffers]
     set tries 0
-    foreach candidate [lrange $ranked 0 [expr {$tap_tries - 1}]] {
-        if {[lindex $best 0] <= $lead_band} {
+    foreach candidate [lrange $ranked 0 [expr {$::tap_tries - 1}]] {
+        if {[lindex $best 0] <= $::lead_band} {
             break
         }
         lassign $candidate predicted net buffers
-        if {$net eq $home && !$buffers} {
+        if {$net eq $home && $buffers == $home_buffers} {
             continue
         }
         hang_clock_pin $block $clock_pin $net $buffers
         incr tries
-        set lead [expr {[lindex [mean_capture_arrival $inst] 0] - [iterm_arrival $clock_pin]}]
-        set miss [expr {abs($lead - $lead_aim)}]
+        lassign [measured_miss $inst $clock_pin] miss lead
         puts [format "cts: %s on %s through %d buffers leads by %.3f ns" $name [$net getName] $buffers $lead]
         if {$miss < [lindex $best 0]} {
             set best [list $miss $net $buffers]
@@ -254,15 +261,56 @@ foreach inst $macros {
         global_route -end_incremental
         estimate_parasitics -global_routing
     }
+    return $tries
+}
 
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+set tree_arrival [dict create]
+set tries [dict create]
+foreach inst $macros {
+    dict set tree_arrival $inst [iterm_arrival [$inst findITerm A_CLK]]
+    dict set tries $inst [set_sram_lead $block $inst]
+}
+
+# The tries move other pins' loads and leave the routes incremental, so the
+# leads are measured again on fresh global routes, and a pin outside
+# lead_aim +- 0.03 ns gets a second round.
+global_route
+estimate_parasitics -global_routing
+set second_round 0
+foreach inst $macros {
+    if {[lindex [measured_miss $inst [$inst findITerm A_CLK]] 0] > 0.03} {
+        dict incr tries $inst [set_sram_lead $block $inst]
+        incr second_round
+    }
+}
+if {$second_round} {
+    global_route
+    estimate_parasitics -global_routing
+}
+
+set lead_report [open [file join $reports_dir 5_cts.sram_clock.rpt] w]
+puts $lead_report [format "%-44s %8s %12s %9s %9s %9s %9s %6s %s" macro captures "capture (ns)" \
+    "tree (ns)" "new (ns)" "lead (ns)" "slew (ns)" tries tap]
+foreach inst $macros {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm A_CLK]
     lassign [mean_capture_arrival $inst] capture captures
     set now [iterm_arrival $clock_pin]
+    lassign [current_tap $clock_pin] net buffers
     set tap [$net getName]
     if {$buffers} {
         set tap "$tap, $buffers buffers"
     }
-    puts $lead_report [format "%-44s %8d %12.3f %9.3f %9.3f %9.3f %6d %s" $name $captures $capture \
-        $balanced $now [expr {$capture - $now}] $tries $tap]
+    puts $lead_report [format "%-44s %8d %12.3f %9.3f %9.3f %9.3f %9.3f %6d %s" $name $captures $capture \
+        [dict get $tree_arrival $inst] $now [expr {$capture - $now}] \
+        [get_property [get_pins $name/A_CLK] slew_max_rise] [dict get $tries $inst] $tap]
 }
 close $lead_report
 puts [exec cat [file join $reports_dir 5_cts.sram_clock.rpt]]

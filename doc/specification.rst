@@ -379,8 +379,9 @@ captured in a register placed at the macro's pins with no logic before it.
 At the slow corner the 512x64 read data comes about 6.9 ns after the clock
 with derate, which leaves 7.843 - 0.24 - 6.9 = 0.7 ns for the wire and the
 capture register's setup. The window and the working sums load from these
-capture registers one advance later, and the SRAM clock pins are clocked 0.2
-to 0.3 ns ahead of their capture registers by the clock tree.
+capture registers one advance later. The clock of each SRAM leads the mean
+clock arrival of its read capture registers by 0.2 to 0.3 ns at the slow
+corner, which adds the lead to that margin (section 10.3).
 
 6.3 Drain
 ---------
@@ -617,8 +618,54 @@ The macro area is 9 x 0.1501 + 2 x 0.0505 = 1.452 mm2.
 
 The block uses Metal1 to TopMetal1. Cell rows use Metal1 rails joined to
 vertical TopMetal1 straps, which are the block's supply pins. Metal5 stripes
-cross every SRAM's Metal4 supply pins. The static IR drop limit is 3% per
-rail.
+cross every SRAM's Metal4 supply pins. The grid is given in the following
+table.
+
+========== ================================= ======= =====================
+Layer      Use                               Width   Pitch of one net
+========== ================================= ======= =====================
+Metal1     cell rails                        0.44 um 7.56 um
+TopMetal1  straps and supply pins            4.0 um  36 um, VSS 18 um from VDD
+Metal5     SRAM stripes over the Metal4 pins 2.0 um  24 um
+========== ================================= ======= =====================
+
+The static IR drop limit is 3% per rail. The flow's own analysis judges it
+on the routed layout at the slow corner (1.08 V), with the default switching
+activity (about 0.55 W) and every strap taken as a source. Most of the drop
+lies along the Metal1 rails between two straps of one net over the band
+filters, where that activity is highest, and the rest in the via stacks from
+Metal1 to TopMetal1. The rail part grows with the square of the strap pitch
+and the stack part with the pitch. The pitch is derived from the routed
+drops in the following table.
+
+========= ======== ======== ======================================
+Pitch     VDD      VSS      Layout
+========= ======== ======== ======================================
+60 um     3.57%    4.07%    routed, run 9
+40 um     2.08%    2.34%    routed, runs 12 to 14
+36 um     1.90%    1.80%    routed, run 15
+========= ======== ======== ======================================
+
+A pitch of 36 um keeps about a third of the limit in hand, which covers the
+0.5 points seen between two placements of the same netlist. The straps take
+22% of TopMetal1, and their via stacks a 4 um column of Metal2 to Metal5
+every 18 um.
+
+10.3 SRAM clock lead
+--------------------
+
+The clock tree balances the ``clk`` flip-flops within the core skew of
+0.6 ns. Each SRAM clock pin is then moved to lead the mean arrival of its
+read capture registers by 0.25 ns, the middle of the 0.2 to 0.3 ns window of
+section 6.2. The pin is tried on the nearby nets of the ungated tree that
+drive fewer than eight loads, directly or through one or two buffers of its
+own (``sg13g2_buf_2``, about 0.11 ns each), and keeps the tap whose lead
+comes nearest 0.25 ns. The leads are estimated on global routes priced by
+the extraction rules. The placement estimate was up to 0.3 ns off the routed
+layout on the long trunks of the tree, and global routes priced by the
+platform's layer values up to 0.2 ns. Hold into the SRAM pins eases by the
+lead, and address and write data keep several ns of setup. The lead is
+measured on the routed netlist and parasitics.
 
 11 Units
 ========

@@ -100,6 +100,9 @@ text = [
     f"parasitics, read at both corners, in one timer session a corner with "
     f"the functional constraints.", 78),
     "",
+    textwrap.fill("This file is written by scripts/enable_fanout.py (make check-enable); "
+                  "the run table names the run that wrote the committed copy.", 78),
+    "",
     "The worst slack of each kind of end point is given in the following table.",
     "",
     rule,

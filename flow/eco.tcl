@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 6_route
+
+# The kit allows 2.5 ns of slew, but a net that slow reads far later in
+# sign-off, whose slow corner loads every wire 12% more, than here: one SRAM
+# address path whose stages ran at 0.7 to 1.3 ns had 0.77 ns of slack here
+# and 0.01 ns in sign-off. From global routing on, repair keeps slews under
+# 0.75 ns. The clock tree and the SRAM clock leads are set before this.
+set_max_transition 0.75 [current_design]
 set rules $platform_dir/IHP_rcx_patterns.rules
 set_extraction_rules_file $rules
 
@@ -20,12 +27,13 @@ report_stage_timing 7_routed
 # Routed repair
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner with the kit's maximum RC, about 11% over
-# the rules here. That read setup 0.12 ns worse and slews up to 6% higher, so
-# the margins below cover it.
+# Sign-off extracts the slow corner with the kit's maximum RC, the rules'
+# capacitance times 1.12. That read setup 0.12 ns worse, slews up to 6% higher
+# and loads 12% higher, so the margins below cover it: at 10%, one inverter
+# on a 0.5 mm net read 305 fF in sign-off against its 300 fF limit.
 set setup_margin 0.15
 set hold_margin  0.05
-set limit_margin 10
+set limit_margin 15
 
 if {![run_hook routed_repair $rules $setup_margin $hold_margin $limit_margin]} {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin

@@ -7,6 +7,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 5_cts
 
+# The kit allows 2.5 ns of slew, but a net that slow reads far later in
+# sign-off, whose slow corner loads every wire 12% more, than here: one SRAM
+# address path whose stages ran at 0.7 to 1.3 ns had 0.77 ns of slack here
+# and 0.01 ns in sign-off. From global routing on, repair keeps slews under
+# 0.75 ns. The clock tree and the SRAM clock leads are set before this.
+set_max_transition 0.75 [current_design]
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------

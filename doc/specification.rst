@@ -663,9 +663,15 @@ own (``sg13g2_buf_2``, about 0.11 ns each), and keeps the tap whose lead
 comes nearest 0.25 ns. The leads are estimated on global routes priced by
 the extraction rules. The placement estimate was up to 0.3 ns off the routed
 layout on the long trunks of the tree, and global routes priced by the
-platform's layer values up to 0.2 ns. Hold into the SRAM pins eases by the
-lead, and address and write data keep several ns of setup. The lead is
-measured on the routed netlist and parasitics.
+platform's layer values up to 0.2 ns. The lead is measured on the routed
+netlist and parasitics.
+
+Hold into the SRAM pins eases by the lead, and their address, write data and
+enables lose it from their setup. These nets run from one register to
+several SRAMs. One address path whose stages ran at 0.7 to 1.3 ns of slew
+read +0.77 ns of setup in the flow and +0.01 ns in sign-off (run 16), so
+repair keeps every slew under 0.75 ns from global routing on, after the
+clock tree, so that the leads stay as set.
 
 11 Units
 ========

@@ -45,4 +45,19 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 9          sign-off   +0.018     0.000    +0.068    n/a      0     3 550 513   port_fanout.rst
 9          whole s.o. +0.018     0.000    +0.068    n/a      0     3 550 513   signoff_full.rst
 10         final      +0.429     0.000    +0.077    0        0     3 550 513   signoff_full.rst
+11         whole s.o. +0.018     0.000    +0.068    n/a      0     3 550 513   signoff_closing.rst
+15         gl. route  +0.205     0.000    +0.100    0        n/a   3 548 290   signoff_closing.rst
+15         final      +0.215     0.000    +0.091    0        0     3 551 202   signoff_closing.rst
+15         whole s.o. +0.139     0.000    +0.086    n/a      0     3 551 202   signoff_closing.rst
+16         final      +0.215     0.000    +0.091    0        0     3 551 398   signoff_closing.rst
+16         sign-off   +0.010     0.000    +0.086    n/a      0     3 551 398   signoff_closing.rst
+17         clock tree +0.440     0.000    +0.100    n/a      n/a   3 557 301   signoff_closing.rst
+18         gl. route  +0.390     0.000    +0.100    0        n/a   3 559 933   signoff_closing.rst
+18         final      +0.171     0.000    +0.076    0        0     3 566 217   signoff_closing.rst
+18         sign-off   +0.066     0.000    +0.054    n/a      0     3 566 217   signoff_closing.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
+
+Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
+clock lead. Their databases were not kept; the figures quoted from them are
+those in the specification, section 10.2, and in the commit messages of the
+flow changes that they led to.

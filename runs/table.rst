@@ -55,6 +55,7 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 18         gl. route  +0.390     0.000    +0.100    0        n/a   3 559 933   signoff_closing.rst
 18         final      +0.171     0.000    +0.076    0        0     3 566 217   signoff_closing.rst
 18         sign-off   +0.066     0.000    +0.054    n/a      0     3 566 217   signoff_closing.rst
+18         whole s.o. +0.066     0.000    +0.054    n/a      0     3 566 217   signoff_closing.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM

@@ -2,18 +2,7 @@
 # clock_arrivals.tcl : clock arrival at every clk flip-flop, one corner
 # ==============================================================================
 
-foreach lib $env(LIBS) {
-    read_liberty $lib
-}
-read_verilog $env(NETLIST)
-link_design $env(TOP)
-
-set ::clock_tree_built 1
-read_sdc $env(SDC)
-set_propagated_clock [all_clocks]
-if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
-    read_spef $env(SPEF)
-}
+source [file join [file dirname [info script]] timer_session.tcl]
 
 # ------------------------------------------------------------------------------
 # Arrivals

@@ -2,18 +2,7 @@
 # sram_lead.tcl : SRAM and capture clock arrivals, one corner
 # ==============================================================================
 
-foreach lib $env(LIBS) {
-    read_liberty $lib
-}
-read_verilog $env(NETLIST)
-link_design $env(TOP)
-
-set ::clock_tree_built 1
-read_sdc $env(SDC)
-set_propagated_clock [all_clocks]
-if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
-    read_spef $env(SPEF)
-}
+source [file join [file dirname [info script]] timer_session.tcl]
 
 # Asked for an arrival before any report, the timer crashed on a netlist
 # without parasitics, so the timing is brought up to date first.

@@ -87,3 +87,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 2.0
+
+# Die area of the outline frozen at RTL freeze: 4738.08 x 1184.40 um, a 4:1
+# rectangle at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5611782

@@ -160,6 +160,52 @@ layout-picture: $(BUILD)/7_final.odb
 	    openroad -no_init -no_splash -exit scripts/layout_png.tcl > $(LOGS)/layout_png.log 2>&1
 	python3 scripts/png_palette.py --input $(BUILD)/layout.png --output runs/layout.png
 
+# The Liberty models, timed in a wrapper of one instance, against the sign-off
+# slacks at the same ports. Both are read as they stand, so that the check never
+# starts a rebuild of the layout.
+LIBERTY_CHECK = python3 scripts/liberty_check.py --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
+    --sdc $(FUNC_SDC) --signoff build/signoff-full --causes scripts/liberty_causes.txt
+
+.PHONY: check-liberty check-liberty-bad
+check-liberty:
+	$(LIBERTY_CHECK) --slow-model $(VIEWS)/$(DESIGN)_slow.lib --fast-model $(VIEWS)/$(DESIGN)_fast.lib \
+	    --work $(CHECKS)/liberty --out runs/liberty_check.rst
+
+# Both models with the setup and hold tables of pix_valid raised by 0.1 ns:
+# both pix_valid rows must fail.
+check-liberty-bad:
+	@mkdir -p $(BAD_OUT)/liberty_bad
+	for corner in slow fast; do \
+	    python3 $(BAD)/liberty_bad/liberty_bad.py --model $(VIEWS)/$(DESIGN)_$$corner.lib \
+	        --out $(BAD_OUT)/liberty_bad/$(DESIGN)_$$corner.lib || exit 1; done
+	@$(call refused,$(LIBERTY_CHECK) --slow-model $(BAD_OUT)/liberty_bad/$(DESIGN)_slow.lib \
+	    --fast-model $(BAD_OUT)/liberty_bad/$(DESIGN)_fast.lib --work $(BAD_OUT)/liberty_bad \
+	    --out $(BAD_OUT)/liberty_check.rst,$(BAD_OUT)/liberty_check.log)
+	@grep -q "^pix_valid  *slow  *setup .* FAIL$$" $(BAD_OUT)/liberty_check.log \
+	    && grep -q "^pix_valid  *fast  *hold .* FAIL$$" $(BAD_OUT)/liberty_check.log
+
+# The pin table of the final layout is handed off with the views. Every case
+# of bad pin tables names the fault that the check must report for it.
+PIN_TABLE := handoff/$(DESIGN)_pins.csv
+PIN_CASES := tests/cases/pins_bad
+PIN_FAULT_CASES := swap moved missing extra middle
+.PHONY: pin-table check-pins check-pins-bad
+
+pin-table: $(BUILD)/7_final.def
+	python3 scripts/pin_table.py --def $(BUILD)/7_final.def --out $(PIN_TABLE)
+
+check-pins:
+	python3 $(PIN_CASES)/make_cases.py --table $(PIN_TABLE) --out $(PIN_CASES)
+	python3 scripts/check_pins.py --table $(PIN_TABLE) --doc doc/interface.rst
+
+check-pins-bad:
+	@missed=0; for case in $(PIN_FAULT_CASES); do \
+	    log=$(BAD_OUT)/pins_$$case.log; fault=$$(sed -n 's/^# expected fault: //p' $(PIN_CASES)/$$case.csv); \
+	    if ( $(call refused,python3 scripts/check_pins.py --table $(PIN_CASES)/$$case.csv --doc doc/interface.rst,$$log) ) \
+	        && [ -n "$$fault" ] && grep -qF -- "$$fault" $$log; then echo "pins $$case: refused"; \
+	    else echo "pins $$case: not refused with $$fault"; missed=$$((missed + 1)); fi; \
+	done; echo "pin bad inputs: $$missed of $(words $(PIN_FAULT_CASES)) missed"; test $$missed -eq 0
+
 # ------------------------------------------------------------------------------
 # Layout checks
 # ------------------------------------------------------------------------------
@@ -267,7 +313,7 @@ check-utilization-bad:
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
-              check-utilization-bad
+              check-utilization-bad check-pins-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \

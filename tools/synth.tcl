@@ -75,8 +75,10 @@ if {[llength $adv_copies]} {
 
 read_sdc -read_dir $sdc_dir $sdc_file
 
+# The word-level copy of the design as read carries the netlist's register
+# names, so that the equivalence checker can pair the registers one by one.
 file mkdir $out_dir/stages
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort medium -stages $out_dir/stages -words $out_dir/words.v
 
 # ------------------------------------------------------------------------------
 # Results

@@ -66,6 +66,10 @@ equiv_libraries = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIB_
 EQUIV_RTL_JOB    := tools/equiv.yaml
 EQUIV_LAYOUT_JOB := tools/equiv_layout.yaml
 
+# The synthesized netlist against the word-level copy of the RTL that synthesis
+# writes, register by register, which takes about five minutes.
+EQUIV_REGISTER_JOB := tools/equiv_registers.yaml
+
 # $(call write_equiv_job,TEMPLATE,JOB_FILE)
 write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(equiv_libraries)|g" \
 	-e 's|@THREADS@|$(THREADS)|g' $(1) > $(2)

@@ -29,7 +29,7 @@ export NETLIST=$(BUILD)/1_synth.v
 
 STAMP := scripts/stamp
 
-.PHONY: all synth floorplan place cts route final gds views signoff ci early equiv check-floorplan \
+.PHONY: all synth floorplan place cts route final gds views signoff ci early equiv equiv-registers check-floorplan \
         check-stage picture layout-picture layout-checks bad-cases clean FORCE
 all: place
 
@@ -149,6 +149,18 @@ equiv:
 	cp $(EQUIV)/rtl/in/ref.v.boxes $(EQUIV)/layout/in/ref.v.boxes
 	$(call write_equiv_job,$(EQUIV_LAYOUT_JOB),$(EQUIV)/layout/in/job.yaml)
 	$(call run_equiv,$(realpath $(BUILD))/equiv/layout,$(realpath $(LOGS))/equiv_layout.log)
+
+# The RTL against the synthesized netlist register by register. It runs
+# outside CI.
+equiv-registers: $(BUILD)/1_synth.v
+	@mkdir -p $(EQUIV)/registers/in $(LOGS)
+	rm -rf $(EQUIV)/registers/in/stages
+	$(call run_reference,$(EQUIV)/registers/in/ref.v,$(LOGS)/equiv_registers_reference.log)
+	python3 scripts/remove_ports.py --port scan_out $(BUILD)/synth/words.v $(EQUIV)/registers/in/words.v
+	python3 scripts/remove_ports.py --port scan_out $(BUILD)/1_synth.v $(EQUIV)/registers/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV)/registers/in/stages
+	$(call write_equiv_job,$(EQUIV_REGISTER_JOB),$(EQUIV)/registers/in/job.yaml)
+	$(call run_equiv,$(realpath $(BUILD))/equiv/registers,$(realpath $(LOGS))/equiv_registers.log)
 
 picture:
 	python3 scripts/placement_png.py --def $(LAST_STAGE) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out runs/placement.png

@@ -56,11 +56,25 @@ proc hook_check_wiring {} {
 # Routed repair
 # ------------------------------------------------------------------------------
 
-# Setup, hold and electrical repair on extracted wires, with a new route and
+# Setup and electrical repair on extracted wires, with a new route and
 # extraction after every round and bad rounds undone.
-proc hook_routed_repair {rules setup_margin hold_margin limit_margin} {
-    repair_routed_timing -extract_args "-ext_model_file $rules" \
-        -setup_margin $setup_margin -hold_margin $hold_margin \
+proc hook_routed_repair {rules setup_margin limit_margin} {
+    repair_routed_timing -extract_args "-ext_model_file $rules" -skip_hold \
+        -setup_margin $setup_margin \
         -design_args "-slew_margin $limit_margin -cap_margin $limit_margin"
+    return 1
+}
+
+# The clock tree evened out on extracted wires, rerouted and extracted again
+# after each round.
+proc hook_routed_clock_repair {rules max_skew} {
+    repair_clock_tree -max_skew $max_skew -extract_args "-ext_model_file $rules"
+    return 1
+}
+
+# Hold repair alone, on wires extracted with the fast corner's rules.
+proc hook_routed_hold_repair {rules hold_margin} {
+    repair_routed_timing -extract_args "-ext_model_file $rules" -skip_design \
+        -hold_margin $hold_margin
     return 1
 }

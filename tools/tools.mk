@@ -27,6 +27,11 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = env FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# The router heads each file that it writes with its name and version. The
+# hand-off views go without that line.
+# $(call strip_pnr_header,FILE)
+strip_pnr_header = sed -i '1{/generated-by: $(PNR_TOOL) /d}' $(1)
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------

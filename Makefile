@@ -29,7 +29,7 @@ export NETLIST=$(BUILD)/1_synth.v
 
 STAMP := scripts/stamp
 
-.PHONY: all synth floorplan place cts route final gds views signoff ci early equiv check-floorplan \
+.PHONY: all synth floorplan place cts route final gds views handoff check-handoff signoff ci early equiv check-floorplan \
         check-stage picture layout-picture layout-checks bad-cases clean FORCE
 all: place
 
@@ -77,12 +77,12 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/5_cts.log)
 
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_cts.odb flow/route.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl $(STAGE_COMMON)
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	$(call run_pnr,flow/route.tcl,$(LOGS)/6_route.log)
 
 $(BUILD)/final.stamp: $(BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/6_route.odb flow/eco.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/6_route.odb flow/eco.tcl flow/corners.tcl flow/extract.tcl $(STAGE_COMMON)
 $(BUILD)/7_final.odb: $(BUILD)/final.stamp
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/7_final.log)
 
@@ -109,11 +109,52 @@ VIEWS := $(BUILD)/views
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/7_final.odb flow/views.tcl
 	VIEW=netlist $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_netlist.log)
+	$(call strip_pnr_header,$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/7_final.odb flow/views.tcl
 	VIEW=$* CORNERS=$* $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_$*.log)
+	$(call strip_pnr_header,$@)
 
-views: gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+$(VIEWS)/$(DESIGN)_func.sdc: $(BUILD)/7_final.odb flow/views.tcl $(FUNC_SDC)
+	VIEW=sdc_func VIEW_SDC=$(FUNC_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_sdc_func.log)
+	$(call strip_pnr_header,$@)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/7_final.odb flow/views.tcl $(SHIFT_SDC)
+	VIEW=sdc_shift VIEW_SDC=$(SHIFT_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_sdc_shift.log)
+	$(call strip_pnr_header,$@)
+
+$(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/7_final.odb scripts/pin_table.py
+	python3 scripts/pin_table.py --def $(BUILD)/7_final.def --out $@
+
+views: gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
+       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The committed views equal the built ones (sign-off's rebuilt check); the
+# netlist and the GDS stay uncommitted and are held to their checksums.
+HANDOFF := handoff
+HANDOFF_VIEWS := $(VIEWS)/$(DESIGN).lef:7_final:all:committed \
+    $(VIEWS)/$(DESIGN)_slow.lib:7_final:slow:committed $(VIEWS)/$(DESIGN)_fast.lib:7_final:fast:committed \
+    $(VIEWS)/$(DESIGN)_func.sdc:7_final:all:committed $(VIEWS)/$(DESIGN)_shift.sdc:7_final:all:committed \
+    $(VIEWS)/$(DESIGN)_pins.csv:7_final:all:committed \
+    $(VIEWS)/$(DESIGN).v:7_final:all:checksum $(BUILD)/$(DESIGN).gds:8_gds:all:checksum
+
+handoff: views
+	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
+	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv $(HANDOFF)/
+	python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --out $(HANDOFF)/MANIFEST
+
+check-handoff: views
+	python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --check $(HANDOFF)/MANIFEST
+
+# A manifest whose netlist checksum is wrong must be refused.
+check-handoff-bad: views
+	@mkdir -p $(BAD_OUT)
+	sed -e 's/^\($(DESIGN)\.v  *\)[0-9a-f]\{64\}/\1$(shell printf '0%.0s' $$(seq 64))/' $(HANDOFF)/MANIFEST > $(BAD_OUT)/MANIFEST
+	@$(call refused,python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --check $(BAD_OUT)/MANIFEST,$(BAD_OUT)/manifest.log)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -169,16 +210,30 @@ LIMITS := signoff/$(DESIGN).limits.toml
 MACRO_LEFS := $(SC_LEF) $(ADDITIONAL_LEFS)
 
 check-skew: $(VIEWS)/$(DESIGN).v
-	python3 scripts/clock_skew.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	python3 scripts/clock_skew.py --netlist $(VIEWS)/$(DESIGN).v --sdc $(FUNC_SDC) \
+	    --slow-spef $(BUILD)/7_final_slow.spef --fast-spef $(BUILD)/7_final_fast.spef \
 	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report $(CHECKS)/clock_skew.rpt
 
 check-enable: $(VIEWS)/$(DESIGN).v
-	python3 scripts/enable_fanout.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	python3 scripts/enable_fanout.py --netlist $(VIEWS)/$(DESIGN).v --sdc $(FUNC_SDC) \
+	    --slow-spef $(BUILD)/7_final_slow.spef --fast-spef $(BUILD)/7_final_fast.spef \
 	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report runs/enable_fanout.rst
 
 check-lead: $(VIEWS)/$(DESIGN).v
-	python3 scripts/sram_lead.py --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef --sdc $(FUNC_SDC) \
+	python3 scripts/sram_lead.py --netlist $(VIEWS)/$(DESIGN).v --sdc $(FUNC_SDC) \
+	    --slow-spef $(BUILD)/7_final_slow.spef \
 	    --slow-libs $(SLOW_LIB_FILES) --report $(CHECKS)/sram_lead.rpt
+
+# The flow's worst endpoints of each mode, on the corners' sign-off
+# parasitics that the final stage wrote, against the last sign-off run.
+$(REPORTS)/7_final_%.endpoints.rpt: $(BUILD)/7_final.odb flow/timing.tcl
+	TIMING_MODE=$* TIMING_SDC=constraints/$*.sdc $(call run_pnr,flow/timing.tcl,$(LOGS)/timing_$*.log)
+
+CORRELATION_TITLE ?= Flow against sign-off
+correlation: $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt
+	python3 scripts/correlation.py --signoff build/signoff-full/timing --title "$(CORRELATION_TITLE)" \
+	    --flow func=$(REPORTS)/7_final_func.endpoints.rpt shift=$(REPORTS)/7_final_shift.endpoints.rpt \
+	    --out $(CHECKS)/correlation.rst
 
 check-em: $(BUILD)/7_final.odb
 	@mkdir -p $(CHECKS)

@@ -3,41 +3,59 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 load_stage 6_route
+use_corner_wires
 
 # The kit allows 2.5 ns of slew, but a net that slow reads far later in
-# sign-off, whose slow corner loads every wire 12% more, than here: one SRAM
-# address path whose stages ran at 0.7 to 1.3 ns had 0.77 ns of slack here
-# and 0.01 ns in sign-off. From global routing on, repair keeps slews under
-# 0.75 ns. The clock tree and the SRAM clock leads are set before this.
+# sign-off than here: one SRAM address path whose stages ran at 0.7 to 1.3 ns
+# had 0.77 ns of slack in the flow and 0.01 ns in sign-off. From global
+# routing on, repair keeps slews under 0.75 ns.
 set_max_transition 0.75 [current_design]
-set rules $platform_dir/IHP_rcx_patterns.rules
-set_extraction_rules_file $rules
 
 # ------------------------------------------------------------------------------
 # Timing on the routed layout
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
+read_signoff_parasitics [stage_path 6_route def] 7_routed
 report_stage_timing 7_routed
 
 # ------------------------------------------------------------------------------
 # Routed repair
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts the slow corner with the kit's maximum RC, the rules'
-# capacitance times 1.12. That read setup 0.12 ns worse, slews up to 6% higher
-# and loads 12% higher, so the margins below cover it: at 10%, one inverter
-# on a 0.5 mm net read 305 fF in sign-off against its 300 fF limit.
-set setup_margin 0.15
-set hold_margin  0.05
-set limit_margin 15
+# The repair extracts with the router's own extractor after every round, for
+# all corners alike, so it runs twice: setup and limits on rules scaled to
+# the slow corner, then hold on rules scaled to the fast one.
+set slow_rules [file join $results_dir repair_slow.rules]
+set fast_rules [file join $results_dir repair_fast.rules]
+write_repair_rules $slow_rules slow
+write_repair_rules $fast_rules fast
 
-if {![run_hook routed_repair $rules $setup_margin $hold_margin $limit_margin]} {
+# The tree was balanced to 0.30 ns on estimated wires. On the slow corner's
+# extracted wires its spread grew to 0.42 ns (trial on run 18's tree), which
+# with the derates broke the core skew of 0.6 ns, so it is evened out again
+# on the routed wires before the data paths are repaired.
+set_extraction_rules_file $slow_rules
+run_hook routed_clock_repair $slow_rules 0.25
+
+set setup_margin 0.12
+set hold_margin  0.06
+set limit_margin 10
+
+if {![run_hook routed_repair $slow_rules $setup_margin $limit_margin]} {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)
+}
+
+set_extraction_rules_file $fast_rules
+if {![run_hook routed_hold_repair $fast_rules $hold_margin]} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -start_incremental
@@ -63,8 +81,7 @@ run_hook check_drc [file join $reports_dir 7_final.drc.rpt]
 run_hook check_wiring
 check_antennas
 
-# The database is saved ahead of extraction, which drops the router's patches.
 save_stage 7_final
 
-extract_parasitics -ext_model_file $rules
+read_signoff_parasitics [stage_path 7_final def] 7_final
 report_stage_timing 7_final

@@ -3,9 +3,11 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_cts
+use_corner_wires
 
 # The kit allows 2.5 ns of slew, but a net that slow reads far later in
 # sign-off, whose slow corner loads every wire 12% more, than here: one SRAM

@@ -16,7 +16,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="fescue_dfm")
 parser.add_argument("--sdc", required=True)
-parser.add_argument("--spef", default="")
+parser.add_argument("--slow-spef", default="")
+parser.add_argument("--fast-spef", default="")
 parser.add_argument("--slow-libs", nargs="+", required=True)
 parser.add_argument("--fast-libs", nargs="+", required=True)
 parser.add_argument("--clock", default="clk")
@@ -29,17 +30,19 @@ arguments = parser.parse_args()
 # One timer session a corner
 # ------------------------------------------------------------------------------
 
-def arrivals(libraries, work):
+def arrivals(libraries, spef, work):
     out = Path(work) / "arrivals.tsv"
     environment = dict(os.environ, LIBS=" ".join(libraries), NETLIST=arguments.netlist, TOP=arguments.top,
-                       SDC=arguments.sdc, SPEF=arguments.spef, OUT=str(out), CLOCK=arguments.clock,
-                       FLOP_PATTERN="sg13g2_*df*")
+                       SDC=arguments.sdc, SPEF=spef, OUT=str(out), CLOCK=arguments.clock,
+                       FLOP_PATTERN="sg13g2_*df*", MACRO_PATTERN="RM_IHPSG13_*")
     run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], env=environment,
                          capture_output=True, text=True)
     if run.returncode != 0 or not out.exists():
         sys.exit(f"clock_skew: the timer failed\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
     rows = [line.split("\t") for line in out.read_text().splitlines()[1:]]
-    return [(name, float(late), float(early)) for name, late, early in rows]
+    if any(len(row) != 4 for row in rows):
+        sys.exit("clock_skew: unreadable arrivals")
+    return [(name, float(late), float(early), capture == "1") for name, late, early, capture in rows]
 
 
 # ------------------------------------------------------------------------------
@@ -50,8 +53,9 @@ lines = [f"{'corner':8s} {'flops':>7s} {'min (ns)':>9s} {'mean (ns)':>9s} {'max 
          f"{'spread (ns)':>11s} {'skew (ns)':>9s}  result"]
 failed = 0
 with tempfile.TemporaryDirectory() as work:
-    for corner, libraries in (("slow", arguments.slow_libs), ("fast", arguments.fast_libs)):
-        pins = arrivals(libraries, work)
+    for corner, libraries, spef in (("slow", arguments.slow_libs, arguments.slow_spef),
+                                    ("fast", arguments.fast_libs, arguments.fast_spef)):
+        pins = arrivals(libraries, spef, work)
         if not pins:
             sys.exit(f"clock_skew: no {arguments.clock} flip-flop found at the {corner} corner")
         late = [row[1] for row in pins]
@@ -64,9 +68,21 @@ with tempfile.TemporaryDirectory() as work:
         failed += verdict == "FAIL"
         lines.append(f"{corner:8s} {len(pins):7d} {min(late):9.3f} {sum(late) / len(late):9.3f} {max(late):9.3f} "
                      f"{spread:11.3f} {skew:9.3f}  {verdict}")
-        latest = max(pins, key=lambda row: row[1])[0]
-        earliest = min(pins, key=lambda row: row[2])[0]
-        lines.append(f"         latest {latest}, earliest {earliest}")
+        latest = max(pins, key=lambda row: row[1])
+        earliest = min(pins, key=lambda row: row[2])
+        lines.append(f"         latest {latest[0]} ({latest[1]:.3f}), earliest {earliest[0]} ({earliest[2]:.3f} early)")
+
+        # The skew splits into the tree's own spread, the SRAM capture lead on
+        # top of it, and the early and late derates.
+        tree = [row for row in pins if not row[3]]
+        captures = len(pins) - len(tree)
+        if not tree or not captures:
+            sys.exit(f"clock_skew: {captures} SRAM capture flip-flops found at the {corner} corner")
+        tree_spread = max(row[1] for row in tree) - min(row[1] for row in tree)
+        tree_latest = max(tree, key=lambda row: row[1])
+        lead = max(late) - max(row[1] for row in tree)
+        lines.append(f"         tree {tree_spread:.3f} over {len(tree)} flops (latest {tree_latest[0]}), "
+                     f"capture lead +{lead:.3f} over {captures}, derates +{skew - spread:.3f}")
 
 lines.append(f"limit {arguments.limit_ns:.3f} ns")
 text = "\n".join(lines) + "\n"

@@ -18,7 +18,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="fescue_dfm")
 parser.add_argument("--sdc", required=True)
-parser.add_argument("--spef", default="")
+parser.add_argument("--slow-spef", default="")
+parser.add_argument("--fast-spef", default="")
 parser.add_argument("--slow-libs", nargs="+", required=True)
 parser.add_argument("--fast-libs", nargs="+", required=True)
 parser.add_argument("--source", default="u_pixel_input.adv_copy_q*")
@@ -31,10 +32,10 @@ arguments = parser.parse_args()
 # One timer session a corner
 # ------------------------------------------------------------------------------
 
-def worst_paths(libraries, work):
+def worst_paths(libraries, spef, work):
     out = Path(work) / "enable_paths.tsv"
     environment = dict(os.environ, LIBS=" ".join(libraries), NETLIST=arguments.netlist, TOP=arguments.top,
-                       SDC=arguments.sdc, SPEF=arguments.spef, OUT=str(out), SOURCE_PATTERN=arguments.source)
+                       SDC=arguments.sdc, SPEF=spef, OUT=str(out), SOURCE_PATTERN=arguments.source)
     run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], env=environment,
                          capture_output=True, text=True)
     if run.returncode != 0 or not out.exists():
@@ -48,8 +49,8 @@ def worst_paths(libraries, work):
 
 results = {}
 with tempfile.TemporaryDirectory() as work:
-    results["slow"] = worst_paths(arguments.slow_libs, work)
-    results["fast"] = worst_paths(arguments.fast_libs, work)
+    results["slow"] = worst_paths(arguments.slow_libs, arguments.slow_spef, work)
+    results["fast"] = worst_paths(arguments.fast_libs, arguments.fast_spef, work)
 
 # ------------------------------------------------------------------------------
 # Verdict and report
@@ -96,9 +97,9 @@ text = [
     textwrap.fill(f"The registered ``pix_valid`` leaves the input stage as the copies "
     f"``{arguments.source}``, which must reach every clock-gate enable, SRAM "
     f"enable and tile-accumulator register in the next cycle. The paths from "
-    f"the copies were timed on {arguments.layout} with the flow's extracted "
-    f"parasitics, read at both corners, in one timer session a corner with "
-    f"the functional constraints.", 78),
+    f"the copies were timed on {arguments.layout} with sign-off's extraction, "
+    f"the maximum RC at the slow corner and the minimum at the fast one, in "
+    f"one timer session a corner with the functional constraints.", 78),
     "",
     textwrap.fill("This file is written by scripts/enable_fanout.py (make check-enable); "
                   "the run table names the run that wrote the committed copy.", 78),

@@ -16,7 +16,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="fescue_dfm")
 parser.add_argument("--sdc", required=True)
-parser.add_argument("--spef", default="")
+parser.add_argument("--slow-spef", default="")
 parser.add_argument("--slow-libs", nargs="+", required=True)
 parser.add_argument("--macro-pattern", default="RM_IHPSG13_*")
 parser.add_argument("--lead-ns", type=float, nargs=2, default=[0.2, 0.3], metavar=("LEAST", "MOST"))
@@ -31,7 +31,7 @@ arguments = parser.parse_args()
 with tempfile.TemporaryDirectory() as work:
     out = Path(work) / "arrivals.tsv"
     environment = dict(os.environ, LIBS=" ".join(arguments.slow_libs), NETLIST=arguments.netlist,
-                       TOP=arguments.top, SDC=arguments.sdc, SPEF=arguments.spef, OUT=str(out),
+                       TOP=arguments.top, SDC=arguments.sdc, SPEF=arguments.slow_spef, OUT=str(out),
                        MACRO_PATTERN=arguments.macro_pattern)
     run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], env=environment,
                          capture_output=True, text=True)

@@ -8,27 +8,7 @@ source [file join [file dirname [info script]] timer_session.tcl]
 # without parasitics, so the timing is brought up to date first.
 report_tns > /dev/null
 
-# ------------------------------------------------------------------------------
-# Read capture flip-flops
-# ------------------------------------------------------------------------------
-
-# Flip-flops fed from a read data pin with nothing but buffers and inverters
-# between.
-proc capture_flops {net} {
-    set found {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_property $cell ref_name]
-        if {[string match sg13g2_*df* $master]} {
-            lappend found $cell
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-                set found [concat $found [capture_flops [get_nets -of_objects $output]]]
-            }
-        }
-    }
-    return $found
-}
+source [file join [file dirname [info script]] capture_flops.tcl]
 
 # ------------------------------------------------------------------------------
 # Arrivals

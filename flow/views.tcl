@@ -26,18 +26,25 @@ if {$view eq "equiv"} {
 } elseif {$view eq "netlist"} {
 
     # --------------------------------------------------------------------------
-    # Netlist, LEF, SDC and SPEF
+    # Netlist and LEF
     # --------------------------------------------------------------------------
 
+    read_db [stage_path 7_final odb]
+    write_verilog [file join $views_dir $design.v]
+    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
+
+} elseif {[string match "sdc_*" $view]} {
+
+    # --------------------------------------------------------------------------
+    # Constraints of one mode, as the timer reads them
+    # --------------------------------------------------------------------------
+
+    set mode [string range $view 4 end]
     set ::clock_tree_built 1
     read_db [stage_path 7_final odb]
     load_settings
-    read_sdc $env(SDC_FILE)
-    write_verilog [file join $views_dir $design.v]
-    write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
-    write_sdc -no_timestamp [file join $views_dir $design.sdc]
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef [file join $views_dir $design.spef]
+    read_sdc $env(VIEW_SDC)
+    write_sdc -no_timestamp [file join $views_dir ${design}_$mode.sdc]
 
 } else {
 
@@ -60,6 +67,6 @@ if {$view eq "equiv"} {
     close $constraints
     close $filtered
     read_sdc [file join $views_dir no_drivers.sdc]
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    read_spef -corner $view [file join $results_dir 7_final_$view.spef]
     write_timing_model -corner $view [file join $views_dir ${design}_$view.lib]
 }

@@ -46,5 +46,8 @@ for path in arguments.gds:
         target.clear()
         target.copy_tree(cell)
 
-layout.write(arguments.out)
+# No time stamps, so that a rebuild of the same DEF gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(arguments.out, save)
 print(f"def2gds: wrote {arguments.out}, top cell {top.name}")

@@ -163,3 +163,33 @@ reason = "baseline index, write data and command, held from the request until it
 scheme = "qualified"
 from   = ["u_tile_statistics.base_read_data"]
 reason = "baseline read data, held by the core from its acknowledge until the request drops"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff copies these from the views of the final layout. The netlist
+# and the GDS are not committed; handoff/MANIFEST holds their checksums.
+[[rebuilt]]
+built     = "$build/views/fescue_dfm.lef"
+committed = "handoff/fescue_dfm.lef"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_slow.lib"
+committed = "handoff/fescue_dfm_slow.lib"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_fast.lib"
+committed = "handoff/fescue_dfm_fast.lib"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_func.sdc"
+committed = "handoff/fescue_dfm_func.sdc"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_shift.sdc"
+committed = "handoff/fescue_dfm_shift.sdc"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_pins.csv"
+committed = "handoff/fescue_dfm_pins.csv"

@@ -30,7 +30,7 @@ export NETLIST=$(BUILD)/1_synth.v
 STAMP := scripts/stamp
 
 .PHONY: all synth floorplan place cts route final gds views handoff check-handoff signoff ci early equiv equiv-registers check-floorplan \
-        check-stage picture layout-picture layout-checks bad-cases clean FORCE
+        check-stage picture layout-picture layout-checks bad-cases correlation worst-paths clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -86,11 +86,16 @@ $(BUILD)/final.stamp: $(BUILD)/6_route.odb FORCE
 $(BUILD)/7_final.odb: $(BUILD)/final.stamp
 	$(call run_pnr,flow/eco.tcl,$(LOGS)/7_final.log)
 
+# The final layout is timed in each mode in a session of its own, on the
+# corners' sign-off parasitics that the final stage wrote.
+$(REPORTS)/7_final_%.endpoints.rpt: $(BUILD)/7_final.odb flow/timing.tcl
+	TIMING_MODE=$* TIMING_SDC=constraints/$*.sdc $(call run_pnr,flow/timing.tcl,$(LOGS)/timing_$*.log)
+
 floorplan: $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
-final:     $(BUILD)/7_final.odb
+final:     $(BUILD)/7_final.odb $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -282,13 +287,16 @@ check-lead: $(VIEWS)/$(DESIGN).v
 	    --slow-spef $(BUILD)/7_final_slow.spef \
 	    --slow-libs $(SLOW_LIB_FILES) --report $(CHECKS)/sram_lead.rpt
 
-# The flow's worst endpoints of each mode, on the corners' sign-off
-# parasitics that the final stage wrote, against the last sign-off run.
-$(REPORTS)/7_final_%.endpoints.rpt: $(BUILD)/7_final.odb flow/timing.tcl
-	TIMING_MODE=$* TIMING_SDC=constraints/$*.sdc $(call run_pnr,flow/timing.tcl,$(LOGS)/timing_$*.log)
+WORST_PATHS_TITLE ?= Worst paths of the final layout
+worst-paths: final
+	@mkdir -p $(CHECKS)
+	python3 scripts/worst_paths.py --title "$(WORST_PATHS_TITLE)" \
+	    --paths func=$(REPORTS)/7_final_func.paths.rpt shift=$(REPORTS)/7_final_shift.paths.rpt \
+	    --out $(CHECKS)/worst_paths.rst
 
 CORRELATION_TITLE ?= Flow against sign-off
 correlation: $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt
+	@mkdir -p $(CHECKS)
 	python3 scripts/correlation.py --signoff build/signoff-full/timing --title "$(CORRELATION_TITLE)" \
 	    --flow func=$(REPORTS)/7_final_func.endpoints.rpt shift=$(REPORTS)/7_final_shift.endpoints.rpt \
 	    --out $(CHECKS)/correlation.rst
@@ -474,7 +482,7 @@ xcheck-bad:
 # Every part runs, and the target fails if any of them did. SIGNOFF_ARGS can
 # add --record.
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \

@@ -73,10 +73,10 @@ proc use_corner_wires {} {
 }
 
 # Sign-off's extraction of a saved DEF, one SPEF for each corner of the
-# session, read into the timer. The extractor is the one that sign-off runs,
-# because the router's own reads 3.5% more capacitance (7% on nets under
-# 10 fF), which put run 18's worst setup path 0.14 ns under sign-off's.
-proc read_signoff_parasitics {def name} {
+# session. The extractor is the one that sign-off runs, because the router's
+# own reads 3.5% more capacitance (7% on nets under 10 fF), which put run
+# 18's worst setup path 0.14 ns under sign-off's.
+proc write_signoff_parasitics {def name} {
     set spef [file join $::results_dir $name.spef]
     exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
         openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] \
@@ -84,9 +84,15 @@ proc read_signoff_parasitics {def name} {
     foreach corner $::corners {
         set corner_spef [file join $::results_dir ${name}_$corner.spef]
         exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $::corner_capacitance($corner) PF/" $spef > $corner_spef
-        read_spef -corner $corner $corner_spef
     }
     file delete $spef
+}
+
+proc read_signoff_parasitics {def name} {
+    write_signoff_parasitics $def $name
+    foreach corner $::corners {
+        read_spef -corner $corner [file join $::results_dir ${name}_$corner.spef]
+    }
 }
 
 # The router's extractor reads 3.5% more capacitance than sign-off's (all

@@ -83,5 +83,7 @@ check_antennas
 
 save_stage 7_final
 
-read_signoff_parasitics [stage_path 7_final def] 7_final
-report_stage_timing 7_final
+# The session still holds the repair's own parasitics for some nets, which
+# read hold 20 ps better than sign-off, so the final layout is timed in a
+# session of its own (timing.tcl).
+write_signoff_parasitics [stage_path 7_final def] 7_final

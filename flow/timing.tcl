@@ -13,6 +13,10 @@ foreach corner $corners {
     read_spef -corner $corner [file join $results_dir 7_final_$corner.spef]
 }
 
+if {$mode eq "func"} {
+    report_stage_timing 7_final
+}
+
 # ------------------------------------------------------------------------------
 # Endpoints
 # ------------------------------------------------------------------------------

@@ -20,6 +20,7 @@ arguments = parser.parse_args()
 # Paths
 # ------------------------------------------------------------------------------
 
+PORT_NAMES = ("pix_", "rec_", "apb_", "irq", "scan_", "test_mode", "rst_n", "presetn")
 STAGE = re.compile(r"^\s*(?:(\d+)\s+)?([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)")
 
 
@@ -34,17 +35,19 @@ def read_paths(path):
         if not slack:
             sys.exit(f"worst_paths: a path to {end} in {path} has no slack")
         stages = []
-        launched = False
+        launched = start.startswith(PORT_NAMES)
         for line in arrival.splitlines():
-            match = STAGE.match(line)
-            if not match:
-                continue
-            fanout, cap, slew, delay, _, pin, cell = match.groups()
             if not launched:
-                launched = "/CLK" in pin or "/A_CLK" in pin
+                launched = bool(re.search(r"[\^v] \S+/(A_)?CLK \(", line))
                 continue
-            stages.append((float(delay), float(cap), pin.rsplit("/", 1)[0], cell))
-        paths.append({"start": start, "end": end, "kind": kind, "slack": float(slack.group(1)), "stages": stages})
+            match = STAGE.match(line)
+            if match and match.group(7) not in ("in", "out"):
+                fanout, cap, slew, delay, _, pin, cell = match.groups()
+                stages.append((float(delay), float(cap), pin.rsplit("/", 1)[0], cell))
+        pins = re.findall(r"[\^v] (\S+) \(", arrival)
+        end_pin = pins[-1] if pins else end
+        paths.append({"start": start, "end": end, "end_pin": end_pin, "kind": kind, "slack": float(slack.group(1)),
+                      "stages": stages})
     return paths
 
 
@@ -56,20 +59,22 @@ def classify(path):
     start, end, stages = path["start"], path["end"], path["stages"]
     chain = sum(1 for stage in stages if re.match(r"(rebuffer|hold|fanout|load_slew)\d+", stage[2]))
     weak_long = [stage for stage in stages if stage[1] > 100 and re.search(r"_[12]$", stage[3])]
-    if "u_macro" in start:
-        name = "SRAM read capture"
-    elif "u_macro/" in end:
-        name = "SRAM address and write data" if path["kind"] == "max" else "SRAM input hold"
-    elif end.endswith("/SCD"):
+    if start.startswith("scan_in") or path["end_pin"].endswith("/SCD"):
         name = "scan shift"
+    elif "u_macro" in start:
+        name = "SRAM read capture"
+    elif end.endswith("u_macro") or "u_macro/" in end:
+        name = "SRAM address and write data" if path["kind"] == "max" else "SRAM input hold"
     elif "u_filter" in start and "u_filter" in end:
         name = "band filter arithmetic"
     elif "g_divider" in end:
         name = "tile statistics divider"
     elif "u_tile_accumulator" in end:
         name = "tile accumulator"
-    elif start.startswith(("pix_", "rec_", "apb_")) or "/" not in end:
+    elif start.startswith(PORT_NAMES) or end.startswith(PORT_NAMES):
         name = "port"
+    elif start.startswith("u_pixel_input") and end.startswith("u_window"):
+        name = "pixel input to window"
     else:
         name = "other logic"
     if chain >= 4:

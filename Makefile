@@ -148,6 +148,7 @@ HANDOFF_VIEWS := $(VIEWS)/$(DESIGN).lef:7_final:all:committed \
     $(VIEWS)/$(DESIGN).v:7_final:all:checksum $(BUILD)/$(DESIGN).gds:8_gds:all:checksum
 
 handoff: views
+	@mkdir -p $(HANDOFF)
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
 	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv $(HANDOFF)/
 	python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --out $(HANDOFF)/MANIFEST

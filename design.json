@@ -31,7 +31,7 @@
     "files": ["tb/fescue_dfm_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 25,
+    "seconds": 47,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",

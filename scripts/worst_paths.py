@@ -73,6 +73,8 @@ def classify(path):
         name = "tile accumulator"
     elif start.startswith(PORT_NAMES) or end.startswith(PORT_NAMES):
         name = "port"
+    elif "commit_payload" in start or ".base_" in start:
+        name = "configuration handshake"
     elif start.startswith("u_pixel_input") and end.startswith("u_window"):
         name = "pixel input to window"
     else:

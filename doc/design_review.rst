@@ -285,3 +285,103 @@ check's mutant list.
        additions add zero. A job starts only while tile statistics is idle
        (jobs come at least 46 cycles apart and each takes 39), so no product
        of an earlier job is left in the pipeline.
+
+5 Closure review
+================
+
+The findings below concern the signed-off run 18: gaps between the flow and
+sign-off, and checks that had been left out. Each entry gives the run or
+check that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - C1
+     - The flow read setup 0.1 to 0.4 ns better than sign-off (run 18:
+       +0.171 against +0.066 ns), and its repair hid the gap with margins.
+     - high
+     - Each corner is timed with its own RC from global routing on, the
+       routed layout with sign-off's extraction, and the final layout in
+       a session of its own (run record ``runs/closure.rst``, section 1).
+     - Run 20: 40 worst endpoints within 7 ps; ``runs/correlation.rst``
+       for the signed-off run
+   * - C2
+     - Sign-off setup slack of +0.066 ns left no margin.
+     - high
+     - Repairs see the slow corner's load, which mended the weak drivers
+       on long nets of the divider, accumulator and band filter paths.
+     - Run 20: +0.362 ns setup, +0.085 ns hold in sign-off;
+       ``runs/worst_paths.rst``
+   * - C3
+     - Core skew of 0.558 ns against 0.6 ns, with no split into the SRAM
+       clock lead and the tree. At the maximum RC it was 0.612 ns (run 19).
+     - medium
+     - The routed tree is evened out on extracted wires. The skew check
+       reports the tree, the capture lead and the derates apart.
+     - Run 20: 0.503 ns (tree 0.266, lead 0.012, derates 0.225),
+       ``make check-skew``
+   * - C4
+     - The kit's extra DRC rules had never finished on the layout.
+     - medium
+     - The whole deck runs from ``signoff/fescue_dfm_deck.toml``, which
+       differs from the main configuration only in ``[decks]``.
+     - ``runs/drc_deck.rst``
+   * - C5
+     - Sign-off's RTL check leaves 1,031 compare points to random cycles.
+     - medium
+     - The project's RTL-to-synthesis step was found to prove all 3,239 of
+       its points. A register-by-register proof of the synthesized netlist
+       covers the 1,031 registers too.
+     - ``make equiv``, ``make equiv-registers`` (README, section 1)
+
+6 Hand-off review
+=================
+
+The findings below concern the hand-off that the statement of work asks
+for. Each entry gives the check or record that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - H1
+     - No view was committed, so sign-off's rebuilt check had nothing to
+       judge.
+     - high
+     - LEF, Liberty of each corner, the SDC of each mode and the pin table
+       are committed in ``handoff/`` and named under ``[[rebuilt]]``. The
+       netlist and the GDS are held to the checksums of
+       ``handoff/MANIFEST``.
+     - Sign-off ``rebuilt``, ``make check-handoff`` (refuses a wrong
+       checksum in ``make check-handoff-bad``)
+   * - H2
+     - No table of the pins of the final layout, and no check of their
+       order.
+     - medium
+     - ``handoff/fescue_dfm_pins.csv`` is written from the final DEF and
+       held to the interface document, section 7.
+     - ``make check-pins``, ``make check-pins-bad`` (five bad tables)
+   * - H3
+     - The Liberty models had never been timed. They were written from a
+       session that had no wires, so their arcs were up to 1.3 ns off.
+     - high
+     - Each model is written from its own corner's sign-off parasitics and
+       timed in a wrapper against sign-off's port slacks.
+     - ``make check-liberty``, ``runs/liberty_check.rst``
+   * - H4
+     - The integration notes lacked the views, the insertion delay, the
+       budgets, the straps, scan and what is left to the chip.
+     - medium
+     - The integration notes were completed.
+     - Integration notes, sections 2 to 10

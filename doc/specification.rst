@@ -673,6 +673,25 @@ read +0.77 ns of setup in the flow and +0.01 ns in sign-off (run 16), so
 repair keeps every slew under 0.75 ns from global routing on, after the
 clock tree, so that the leads stay as set.
 
+10.4 Timing corners
+-------------------
+
+From global routing on, every timing of the flow uses the RC of the corner
+that it times, as sign-off does. The slow corner takes the extraction rules'
+capacitance times 1.12 and the fast corner times 0.88, with the via
+resistance of the technology LEF. The routed layout is extracted by the
+extraction that sign-off runs, and the final layout is timed in a session of
+its own for each mode. The flow's slack then lies within 7 ps of sign-off's
+on the worst endpoints (run 20).
+
+The routed repair aims at +0.12 ns of setup and +0.06 ns of hold. That is the
++0.10 ns setup margin and the +0.05 ns hold margin kept for the chip, and
+20 ps and 10 ps for the repair's own extraction, which reads 3.5% more
+capacitance than sign-off's and is scaled down by that much. Before the data
+paths are repaired, the routed clock tree is evened out on extracted wires
+to a skew of 0.25 ns, because the tree built on estimated wires spread to
+0.42 ns at the slow corner's RC.
+
 11 Units
 ========
 

@@ -30,7 +30,7 @@ export NETLIST=$(BUILD)/1_synth.v
 STAMP := scripts/stamp
 
 .PHONY: all synth floorplan place cts route final gds views handoff check-handoff signoff ci early equiv equiv-registers check-floorplan \
-        check-stage picture layout-picture layout-checks bad-cases correlation worst-paths clean FORCE
+        check-stage picture layout-picture layout-checks bad-cases correlation worst-paths records-excerpt clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -294,6 +294,12 @@ worst-paths: final
 	python3 scripts/worst_paths.py --title "$(WORST_PATHS_TITLE)" \
 	    --paths func=$(REPORTS)/7_final_func.paths.rpt shift=$(REPORTS)/7_final_shift.paths.rpt \
 	    --out $(CHECKS)/worst_paths.rst
+
+# The 384x192 frame runs, without and with random input gaps, on the RTL and
+# on both netlists, from the last sign-off run.
+RECORDS_TITLE ?= Records of the frame runs
+records-excerpt:
+	python3 scripts/bench_excerpt.py --signoff build/signoff-full --title "$(RECORDS_TITLE)" --out runs/records.rst
 
 CORRELATION_TITLE ?= Flow against sign-off
 correlation: $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt

@@ -12,31 +12,31 @@ Advance-enable fan-out
 The registered ``pix_valid`` leaves the input stage as the copies
 ``u_pixel_input.adv_copy_q*``, which must reach every clock-gate enable, SRAM
 enable and tile-accumulator register in the next cycle. The paths from the
-copies were timed on the routed layout with the flow's extracted parasitics,
-read at both corners, in one timer session a corner with the functional
-constraints.
+copies were timed on the routed layout with sign-off's extraction, the maximum
+RC at the slow corner and the minimum at the fast one, in one timer session a
+corner with the functional constraints.
 
 This file is written by scripts/enable_fanout.py (make check-enable); the run
 table names the run that wrote the committed copy.
 
 The worst slack of each kind of end point is given in the following table.
 
-================= ====== ===== ==== ========== ================================================
+================= ====== ===== ==== ========== =============================================
 End point         Corner Check Ends Slack (ns) Worst end point
-================= ====== ===== ==== ========== ================================================
-clock gate enable slow   setup 9    +4.161     u_window.u_clock_gate.u_cell/GATE
-clock gate enable slow   hold  9    +1.599     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-clock gate enable fast   setup 9    +6.123     u_window.u_clock_gate.u_cell/GATE
-clock gate enable fast   hold  9    +0.652     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-SRAM enable       slow   setup 10   +2.867     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
-SRAM enable       slow   hold  10   +1.192     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-SRAM enable       fast   setup 10   +5.636     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
-SRAM enable       fast   hold  10   +0.458     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-accumulator       slow   setup 237  +0.344     u_tile_accumulator.working[108]$_DFFE_PP_/D
-accumulator       slow   hold  237  +0.989     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
-accumulator       fast   setup 237  +4.609     u_tile_accumulator.working[108]$_DFFE_PP_/D
-accumulator       fast   hold  237  +0.378     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
-================= ====== ===== ==== ========== ================================================
+================= ====== ===== ==== ========== =============================================
+clock gate enable slow   setup 9    +3.796     u_window.u_clock_gate.u_cell/GATE
+clock gate enable slow   hold  9    +1.710     u_band[0].u_filter.u_clock_gate.u_cell/GATE
+clock gate enable fast   setup 9    +6.073     u_window.u_clock_gate.u_cell/GATE
+clock gate enable fast   hold  9    +0.645     u_band[0].u_filter.u_clock_gate.u_cell/GATE
+SRAM enable       slow   setup 10   +2.671     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
+SRAM enable       slow   hold  10   +1.496     u_tile_accumulator.u_sums_b.u_macro/A_MEN
+SRAM enable       fast   setup 10   +5.688     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
+SRAM enable       fast   hold  10   +0.494     u_tile_accumulator.u_sums_b.u_macro/A_MEN
+accumulator       slow   setup 237  +0.701     u_tile_accumulator.working[108]$_DFFE_PP_/D
+accumulator       slow   hold  237  +0.899     u_tile_accumulator.swap_pending$_DFFE_PP0P_/D
+accumulator       fast   setup 237  +4.869     u_tile_accumulator.working[108]$_DFFE_PP_/D
+accumulator       fast   hold  237  +0.342     u_tile_accumulator.swap_pending$_DFFE_PP0P_/D
+================= ====== ===== ==== ========== =============================================
 
 2 Outcome
 =========

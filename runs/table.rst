@@ -56,7 +56,19 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 18         final      +0.171     0.000    +0.076    0        0     3 566 217   signoff_closing.rst
 18         sign-off   +0.066     0.000    +0.054    n/a      0     3 566 217   signoff_closing.rst
 18         whole s.o. +0.066     0.000    +0.054    n/a      0     3 566 217   signoff_closing.rst
+19         gl. route  +0.231     0.000    +0.098    0        n/a   3 591 478   closure.rst
+19         final      +0.340     0.000    +0.065    0        0     n/a         closure.rst
+19         sign-off   +0.341     0.000    +0.065    n/a      0     n/a         closure.rst
+20         gl. route  +0.231     0.000    +0.098    0        n/a   3 591 478   closure.rst
+20         final      +0.360     0.000    +0.078    0        0     3 594 886   closure.rst
+20         sign-off   +0.362     0.000    +0.085    n/a      0     3 594 886   closure.rst
+20         whole s.o. +0.362     0.000    +0.085    n/a      0     3 594 886   closure.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
+
+Run 19's global routing stage had the same script and inputs as run 20's,
+which built it again. Run 19's final database was not kept, so its area is
+not given. Run 20's whole sign-off row is the clean-clone ``make signoff``
+at ``ea10279``.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -9,57 +9,397 @@ Fescue-DFM integration notes
 1 Block
 =======
 
-Fescue-DFM is one flat hard block in IHP SG13G2, a 4:1 rectangle placed in
-the channel between the ISP back end to the north and the statistics DMA to
-the south. Its views are the GDS, the LEF abstract, Liberty models at the
-slow and fast corners, the netlist, SPEF and the SDC of each mode, all built
-by ``make views``.
+Fescue-DFM is the defocus and lens-shift monitor of the camera companion
+processor, hardened as one flat block in IHP SG13G2. It takes the ISP's luma
+stream at two pixels per cycle of ``clk`` (127.5 MHz), sends 64-bit tile
+records to the statistics DMA and is configured over APB on ``pclk`` (50 MHz,
+asynchronous to ``clk``). The block is a 4:1 rectangle placed in the channel
+between the ISP back end to the north and the statistics DMA to the south.
+It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
-2 Pins
+The layout passed a whole sign-off run on run 20's layout (SIGNOFF PASS at
+commit ``ea10279``). Each measured figure below stands in one table, beside
+the run that made it. Functions, registers and resets are those of the
+specification and of the interface document.
+
+2 Hand-off views
+================
+
+The views are built from the final layout by the Makefile and kept in the
+folder ``handoff/``. They are given in the following table.
+
+==================== ========================== =================================== ============
+View                 File                       Corner                              Committed
+==================== ========================== =================================== ============
+Abstract             ``fescue_dfm.lef``         none                                yes
+Timing model, slow   ``fescue_dfm_slow.lib``    1.08 V, 125 C, maximum RC           yes
+Timing model, fast   ``fescue_dfm_fast.lib``    1.32 V, -40 C, minimum RC           yes
+Constraints, func    ``fescue_dfm_func.sdc``    all corners                         yes
+Constraints, shift   ``fescue_dfm_shift.sdc``   all corners                         yes
+Pin table            ``fescue_dfm_pins.csv``    none                                yes
+Netlist              ``fescue_dfm.v``           none                                checksum
+Layout               ``fescue_dfm.gds``         none                                checksum
+==================== ========================== =================================== ============
+
+The manifest ``handoff/MANIFEST`` lists each view with its SHA-256, the
+stage of the flow and the commit that it came from, and its corner. The
+netlist and the GDS are not committed, because the repository holds no
+netlists or layouts. ``make views`` rebuilds them from the commit that the
+manifest names, and ``make check-handoff`` holds them to the manifest's
+checksums. The committed views are held to the rebuilt ones by the sign-off
+command's rebuilt check.
+
+The abstract covers the whole outline with obstructions on Metal1 to
+TopMetal1. The chip's router therefore reaches the block only at its pins
+and crosses it only on TopMetal2. Its origin is that of the layout, whose die
+area starts at y = 1.26 um, and the abstract is taller than the outline by
+that strip (section 3).
+
+Each timing model was written in a session of its own corner, on that
+corner's parasitics as sign-off extracts them (maximum RC at the slow
+corner, minimum RC at the fast one), without the drivers of the SDC, so that
+the chip's timer applies the real ones. Each model was timed in a wrapper
+that gives it the block's clocks, port budgets, drivers and loads, and its
+port slacks were compared with sign-off's on the block
+(``runs/liberty_check.rst``). The SRAM macros are timed at -55 C in the fast
+model, because the kit's fast SRAM libraries are characterized at that
+temperature only. The netlist is that of the final layout, with the clock
+tree and the stitched scan chains. The layout contains the kit's cell and
+SRAM layouts under the top cell ``fescue_dfm``. The SPEF of each corner is
+written by the flow's final stage but is not handed off. A flat timing of
+the netlist takes its parasitics from a rebuild at the commit that the
+manifest names.
+
+The pin table holds one row for each signal pin, with its direction, edge,
+layer, position and width. ``make check-pins`` holds its edges and order to
+the interface document, section 7.
+
+3 Outline and keep-out
+======================
+
+The outline was fixed at RTL freeze (specification, section 10.1). The block
+is placed unrotated (R0), so that the pixel pins face the ISP back end and
+the result pins face the statistics DMA. The outline and the margins of the
+final layout are given in the following table.
+
+=================================== ================================== ========
+Quantity                            Value                              Run
+=================================== ================================== ========
+Outline                             4738.08 x 1184.40 um               run 20
+Abstract size                       4738.08 x 1185.66 um               run 20
+Core, inset 10.08 um on each side   4717.92 x 1164.24 um               run 20
+Nearest cell or supply shape        9.45 um inside outline             run 20
+Nearest inner-net wire, centre line 0.42 um inside outline             run 20
+=================================== ================================== ========
+
+The layers from Metal1 to TopMetal1 belong to the block up to its outline,
+because the router also ran signal wires in the margin outside the core. The
+chip must keep its shapes on those layers out of the outline and at the
+layer's spacing from it. No keep-out beyond that was derived for the block.
+The room that the chip's router needs to reach the pins of section 4 is left
+to the chip floorplan.
+
+4 Pins
 ======
 
-The pins lie on the edges given in the following table, in the order of the
-interface document, section 7. Every signal pin is on the metal layers from
-Metal2 to Metal4 at the die edge.
+Each signal pin is a shape 0.20 um wide and 0.72 um deep at the outline, on
+Metal2 on the north and south edges and on Metal3 on the west and east
+edges. The groups run in the order of the interface document, section 7.
+Their positions in the final layout are given in the following table, in
+the coordinates of the abstract.
 
-===== ======================================================================
-Edge  Pins
-===== ======================================================================
-north ``clk`` and ``rst_n`` at the middle. Pixel input over the line
-      buffers, toward the east end
-south result port under the tile zone, toward the west end
-west  APB, ``irq``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``,
-      ``scan_in``
-east  ``scan_out``
-===== ======================================================================
+===== ========================================== ====== ===================== ====== ========
+Edge  Pins, in order                             Layer  Span (um)             Pitch  Run
+                                                                              (um)
+===== ========================================== ====== ===================== ====== ========
+north ``clk``, ``rst_n``                         Metal2 x 2351.04 to 2353.44  2.4    run 20
+north ``pix_valid``, ``pix_sof``, ``pix_sol``,   Metal2 x 3949.44 to 4031.04  2.4    run 20
+      ``pix_data[0..31]``
+south ``rec_valid``, ``rec_ready``,              Metal2 x 673.44 to 829.44    2.4    run 20
+      ``rec_data[0..63]``
+west  ``pclk`` to ``scan_in[15]``, 102 pins      Metal3 y 954.24 to 742.14    2.1    run 20
+east  ``scan_out[0..15]``                        Metal3 y 607.74 to 576.24    2.1    run 20
+===== ========================================== ====== ===================== ====== ========
 
-3 Clocks and resets
-===================
+The supply pins are the TopMetal1 straps of section 8. The abstract carries
+the antenna data of the signal pins.
 
-``clk`` is the ISP's pixel clock, 127.5 MHz, and must reach the pin with the
-ISP's launch clock so that the 3.1 ns input budget of the pixel port holds.
-``pclk`` is 50 MHz and asynchronous to ``clk``. The budgets count from the
-mean clock arrival at the block's registers. The chip must give ``rst_n`` at
-least 8 ``clk`` cycles and 4 ``pclk`` cycles with both clocks running, and
-``presetn`` at least 4 cycles of each clock.
+5 Clocks
+========
 
-The APB budgets (9 ns in, 10 ns out) assume the APB master across the die.
-Every APB access has one wait state.
+The clocks are given in the following table. The two clocks are never
+related inside the block, and all paths between them are bounded to one
+core period. The chip may therefore take ``pclk`` from any source.
 
-4 Power
-=======
+===== ============ ============ ============ ============ ============
+Clock Function     Period,      Period,      Setup        Hold
+                   func (ns)    shift (ns)   uncertainty  uncertainty
+                                             (ns)         (ns)
+===== ============ ============ ============ ============ ============
+clk   pixel clock  7.843        40           0.24         0.05
+pclk  APB clock    20           40           0.60         0.05
+===== ============ ============ ============ ============ ============
 
-The supply pins are the block's vertical TopMetal1 straps, named VDD and VSS.
-The chip grid on TopMetal2 must land on every strap. TopMetal2 is not used by
-the block, and the chip grid must keep 5 um between TopMetal2 lines wider
-than 5 um that run side by side for over 50 um (the kit's rule TM2.bR). The
-static IR drop of the block is held to 3% of the supply at its own pins, and
-the chip's grid drop adds to it.
+The port budgets of section 6 count from the mean arrival of each clock at
+the block's registers, not from its pin. The chip's tree must therefore
+balance the block's clock pin, plus the insertion delay below, against the
+clock of the ISP back end's launch registers and of the statistics DMA's
+capture registers, at the slow and at the fast corner. The same holds for
+``pclk`` against the APB master.
 
-5 Test
+The insertion delays are given in the following table. The mean is the
+sign-off command's, midway between the early and the late arrival at each
+register. The earliest and latest are the late arrivals (with the 5% late
+derate) at the ``clk`` flip-flops from the project's skew check, so they can
+lie above the mean. The last column gives the register at a port that lies
+furthest from the mean. Shift mode has the same arrivals.
+
+===== ====================== ========= ============ ============ ============== ========
+Clock Corner                 Mean (ns) Earliest     Latest       Port register  Run
+                                       (ns)         (ns)         from mean (ns)
+===== ====================== ========= ============ ============ ============== ========
+clk   slow, 1.08 V, 125 C    2.349     2.363        2.641        0.147          run 20
+clk   typical, 1.20 V, 25 C  1.466     not measured not measured 0.100          run 20
+clk   fast, 1.32 V, -40 C    0.965     0.939        1.104        0.082          run 20
+pclk  slow, 1.08 V, 125 C    0.973     not measured not measured 0.040          run 20
+pclk  typical, 1.20 V, 25 C  0.621     not measured not measured 0.024          run 20
+pclk  fast, 1.32 V, -40 C    0.427     not measured not measured 0.015          run 20
+===== ====================== ========= ============ ============ ============== ========
+
+Each SRAM clock pin leads the mean arrival of its read capture registers by
+0.2 to 0.3 ns (specification, section 10.3). This lies inside the block and
+asks nothing of the chip.
+
+6 Port budgets
+==============
+
+The block was closed against the budgets and loads in the following table,
+in functional mode. The input delay is the latest and the earliest arrival
+of the data after the clock edge. The output delay is the time that the
+receiver needs before the next edge, and the time that it must hold the data
+after the edge. Each input is driven by ``sg13g2_buf_4`` (pin X).
+
+===== ================================== ===== ============ ============ ======
+Edge  Ports                              Clock Input delay  Output delay Load
+                                               (ns)         (ns)
+===== ================================== ===== ============ ============ ======
+north ``pix_valid``, ``pix_sof``,        clk   3.1, 0.0
+      ``pix_sol``, ``pix_data``
+south ``rec_ready``                      clk   3.5, 0.0
+south ``rec_valid``, ``rec_data``        clk                3.5, 0.0     20 fF
+west  ``apb_psel``, ``apb_penable``,     pclk  9.0, 0.0
+      ``apb_pwrite``, ``apb_paddr``,
+      ``apb_pwdata``
+west  ``apb_prdata``, ``apb_pready``,    pclk               10.0, 0.0    50 fF
+      ``apb_pslverr``, ``irq``
+west  ``scan_in[14:0]``                  clk   2.0, 0.0
+west  ``scan_in[15]``                    pclk  2.0, 0.0
+east  ``scan_out[14:0]``                 clk                2.0, 0.0     20 fF
+east  ``scan_out[15]``                   pclk               2.0, 0.0     20 fF
+===== ================================== ===== ============ ============ ======
+
+The earliest arrival and the receiver's hold are both 0.0 ns from the mean
+clock arrival. The balance of section 5 therefore also covers hold at the
+boundary. In shift mode the functional ports keep these budgets, and the
+scan ports take 8.0 ns in and out of the 40 ns period. The APB budgets
+assume the APB master across the die, and each APB access has one wait
+state. The timing in both modes uses a 5% on-chip variation on cell and
+wire delays.
+
+``rst_n`` and ``presetn`` reach only their synchronizers. Their paths from
+the pin are bounded to one core period (7.843 ns), and their hold is not
+checked, so the chip can drive them from any clock or none. ``scan_en`` and
+``test_mode`` are constants in each mode (0 in functional mode, 1 in shift),
+so no timing through them was checked.
+
+7 Resets
+========
+
+The core reset ``rst_n`` and the APB reset ``presetn`` are active low and
+are synchronized inside the block. ``rst_n`` asserts and releases on ``clk``
+edges, and ``presetn`` asserts at once and releases on ``pclk`` edges. Each
+reset must be held for the minimum length of the specification, section
+8.2, with both clocks running. The chip brings the block up in the following
+order:
+
+1. Start ``clk`` and ``pclk``, with ``test_mode`` and ``scan_en`` low.
+2. Hold ``rst_n`` and ``presetn`` low for their minimum lengths, then
+   release them in either order.
+3. Write the baseline of each tile and the configuration over APB, then
+   write COMMIT. The baseline store is not cleared by a reset, and the
+   records of a tile are defined only once its baseline was written after
+   power-up.
+4. Start the pixel stream. Pairs at the first three rising edges of ``clk``
+   after ``rst_n`` rises are ignored.
+
+A reset of one domain alone is allowed at any time. After each core reset
+the host writes COMMIT again, because the core's copy of the configuration
+returns to its defaults. An APB access that starts in the first two ``pclk``
+cycles after ``presetn`` rises ends with two or three wait states.
+
+8 Supply
+========
+
+8.1 Straps
+----------
+
+The block's supply pins are vertical TopMetal1 straps, joined to the Metal1
+cell rails and to Metal5 stripes over the SRAM supply pins. The power grid
+script places the first strap at an offset of 20.0 um from the core's west
+edge and leaves 14.0 um between a VSS strap and the next VDD strap. The
+straps are given in the following table, in the coordinates of the abstract.
+
+===== ========= ====== ====== ============ ============ ============ ========
+Net   Layer     Width  Pitch  Centres x    Full-height  Common       Run
+                (um)   (um)   (um)         straps       span y (um)
+===== ========= ====== ====== ============ ============ ============ ========
+VSS   TopMetal1 4.0    36     30.08 to     131          11.12 to     run 20
+                              4710.08                   1175.80
+VDD   TopMetal1 4.0    36     48.08 to     130          11.12 to     run 20
+                              4692.08                   1175.80
+===== ========= ====== ====== ============ ============ ============ ========
+
+Short strap segments are pin shapes too. There are six on VDD near the west
+and east edges (centres at x 17.42 um and 4721.06 um) and three on VSS in the
+gap between the two line-buffer columns (centre at x 3891.14 um).
+
+The chip grid on TopMetal2 must run east to west across the straps and land
+a via on each full-height strap of both nets, and on the short segments
+where its lines cross them. The block has no TopMetal2 shapes. The chip
+grid must keep 5 um between TopMetal2 lines wider than 5 um that run side by
+side for over 50 um (the kit's rule TM2.bR).
+
+8.2 Power and drop
+------------------
+
+The power of the block is given in the following table. The workload is the
+testbench's sustained-throughput run in functional mode, with ``clk`` at
+7.843 ns and ``pclk`` at 20 ns. Its activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+=================================== ============ ========================== ==========================
+Figure                              Value        Conditions                 Run
+=================================== ============ ========================== ==========================
+Total power                         220.4 mW     typical, workload          run 20, sign-off
+Internal power                      171.4 mW     typical, workload          run 20, sign-off
+Switching power                     48.9 mW      typical, workload          run 20, sign-off
+Leakage power                       0.03 mW      typical, workload          run 20, sign-off
+Clock network                       36.0 mW      typical, workload          run 20, sign-off
+Sequential cells                    113.4 mW     typical, workload          run 20, sign-off
+Combinational cells                 32.7 mW      typical, workload          run 20, sign-off
+SRAM macros                         38.3 mW      typical, workload          run 20, sign-off
+Workload length                     1.173 ms     typical, workload          run 20, sign-off
+Workload energy                     258.5 uJ     typical, workload          run 20, sign-off
+Total power                         524 mW       slow, default activity     run 20, flow grid analysis
+=================================== ============ ========================== ==========================
+
+The static drop and the current density are given in the following table.
+The limit is 3% per rail at the block's pins. The sign-off command holds
+each TopMetal1 pin shape at the supply and uses the workload's activity.
+The flow's analysis takes each strap as a source with the default
+activity at the slow corner, which is the harder case, and judges current
+density against the limits of the kit's LEF.
+
+=========================================== ===================== ==========================
+Figure                                      Value                 Run
+=========================================== ===================== ==========================
+Static drop on VDD, typical, workload       0.039% (0.464 mV)     run 20, sign-off
+Static drop on VSS, typical, workload       0.049% (0.584 mV)     run 20, sign-off
+Static drop on VDD, slow, default activity  1.94% (21.0 mV)       run 20, flow
+Static drop on VSS, slow, default activity  1.94% (21.0 mV)       run 20, flow
+Worst current density, Metal5               47.2% of limit        run 20, flow
+Worst current density, Via1                 29.2% of limit        run 20, flow
+=========================================== ===================== ==========================
+
+Both analyses assume a supply on each strap along its whole length. The
+drop of the chip grid down to the straps, and the drop along each strap
+between two TopMetal2 lines, add to the block's drop. The chip's limit
+must therefore be shared out between the two levels. The currents through
+the TopMetal2 vias and the chip grid are checked by the chip.
+
+9 Test
 ======
 
-Scan uses 16 chains at 25 MHz on both clocks. ``scan_in[i]`` and
-``scan_out[i]`` belong to chain ``i``. Chain 15 holds the ``pclk``
-flip-flops. ``test_mode`` must be held at 1 and ``scan_en`` at 1 during
-shift. In functional mode both must be 0.
+Full scan uses 16 chains, shifted at 25 MHz on both clocks. ``scan_in[i]``
+and ``scan_out[i]`` belong to chain ``i``. Chains 0 to 14 hold ``clk``
+flip-flops in horizontal bands, chain 0 the northernmost, and chain 15 holds
+the ``pclk`` flip-flops. No chain mixes the clocks, so their phase during
+shift is free. The chains and the result of the flush test, which shifts a
+sequence of its own through each chain of the final netlist, are given in
+the following table.
+
+===== ===== ========== ========== ========
+Chain Clock Flip-flops Flush test Run
+===== ===== ========== ========== ========
+0     clk   1083       pass       run 20
+1     clk   1082       pass       run 20
+2     clk   1082       pass       run 20
+3     clk   1083       pass       run 20
+4     clk   1082       pass       run 20
+5     clk   1082       pass       run 20
+6     clk   1083       pass       run 20
+7     clk   1082       pass       run 20
+8     clk   1082       pass       run 20
+9     clk   1083       pass       run 20
+10    clk   1082       pass       run 20
+11    clk   1082       pass       run 20
+12    clk   1083       pass       run 20
+13    clk   1082       pass       run 20
+14    clk   1082       pass       run 20
+15    pclk  733        pass       run 20
+===== ===== ========== ========== ========
+
+``test_mode`` bypasses both reset synchronizers and holds all SRAM enables
+low, and ``scan_en`` opens all clock gates and selects the scan inputs. The
+tester drives the pins in the following order:
+
+1. With both clocks running, hold ``rst_n`` and ``presetn`` high, because in
+   test mode they reach the flip-flops directly.
+2. Assert ``test_mode``, then ``scan_en``, and shift for at least as many
+   cycles as the longest chain holds flip-flops.
+3. For a capture, drop ``scan_en`` with ``test_mode`` still high.
+4. To leave test mode, drop ``scan_en``, assert ``rst_n`` and ``presetn``,
+   drop ``test_mode``, and release the resets after their minimum lengths
+   (section 7).
+
+The baseline store keeps its contents through a scan test, because its
+enable stays low while ``test_mode`` is high.
+
+10 Left to the chip and not checked
+===================================
+
+The items that the block leaves to the chip, or that were not checked on the
+block, are given in the following table with their reasons.
+
+================================ ==============================================================
+Item                             Reason
+================================ ==============================================================
+Metal fill and density rules     The block places filler cells only. Density is judged over
+                                 windows of the whole die. The chip's fill run therefore covers
+                                 the block's area, and the block's DRC did not check density.
+Decoupling capacitance           None was placed, because the kit's decap cells break Metal1
+                                 spacing.
+Kit's extra DRC rules            Run on their own on run 18's layout, which had the same
+                                 floorplan and placement. Their state is in
+                                 ``runs/drc_deck.rst``. They were not run on run 20's layout,
+                                 which passed the main rules, so the chip's DRC with the
+                                 whole deck must cover the block.
+DRC and LVS inside the SRAMs     The kit's macros were checked as black boxes.
+Antennas of the chip's wires     The block checked its nets. The wires that reach its pins
+                                 belong to the chip's antenna run, which reads the pins'
+                                 antenna data from the abstract.
+DRC at the outline and above     Spacing to the outline and the TopMetal2 rules of the chip
+                                 grid are checked by the chip's DRC run.
+Dynamic drop                     Only the static drop was analysed, because that is the limit
+                                 that the block was given.
+Workload power at slow and fast  The sign-off command measured the workload's power at the
+                                 typical corner only (run 20).
+Scan capture and test exit       Only the functional and shift modes are constrained, and the
+                                 scan simulation only shifts. The capture cycle, the switching
+                                 of ``scan_en`` and the exit sequence were neither timed nor
+                                 simulated, and no test patterns were generated.
+Equivalence with the RTL         Sign-off's RTL check leaves 1,035 of 56,480 compare points on
+                                 20,000 random cycles (run 20). The project's own proofs cover
+                                 them (README, section 1.1). The scan outputs were not
+                                 compared, since the RTL ties them low.
+================================ ==============================================================

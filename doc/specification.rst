@@ -241,14 +241,14 @@ Ratios and means are 16-bit fractions computed by
 
 The results of tile statistics for one tile are given in the following table.
 
-========== ========================================== ===========================
-Result     Definition                                 Unit
-========== ========================================== ===========================
-R_b        ``frac16(SUM_Bb, SUM_G)``                  fraction of gradient energy
-MEAN_W     ``frac16(WIDTHS, 128 * EDGES)``            2^-13 pixel
-SHARP      ``min(65535, floor(sum_b WEIGHT_b R_b / 256))``   index
+========== ================================================ ===========================
+Result     Definition                                       Unit
+========== ================================================ ===========================
+R_b        ``frac16(SUM_Bb, SUM_G)``                        fraction of gradient energy
+MEAN_W     ``frac16(WIDTHS, 128 * EDGES)``                  2^-13 pixel
+SHARP      ``min(65535, floor(sum_b WEIGHT_b R_b / 256))``  index
 NO_DATA    ``EDGES = 0`` or ``SUM_G = 0``
-========== ========================================== ===========================
+========== ================================================ ===========================
 
 The sum for SHARP runs over ``b < BAND_COUNT``.
 

@@ -501,7 +501,7 @@ check-stage:
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
-CI_STEPS := early equiv check-stage check-floorplan check-utilization bad-cases
+CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases
 
 ci:
 	-$(MAKE) final

@@ -89,7 +89,7 @@ def is_number(word):
 # ------------------------------------------------------------------------------
 
 # Only the port constraints carry over. Commands that name the block's inner
-# pins, cells or nets are left out, and the helper that counts budgets from the
+# pins, cells or nets are left out, and the SDC procedure that counts budgets from the
 # mean clock arrival gives way to the model's own clock insertion.
 INNER = re.compile(r"\b(get_pins|get_cells|get_nets|all_registers)\b|-reference_pin|-through")
 MEAN_ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")

@@ -48,7 +48,9 @@ for run in arguments.runs:
 head = ("Run", "Design", "Records mismatched", "Result")
 widths = [max(len(row[i]) for row in rows + [head]) for i in range(4)]
 rule = " ".join("=" * width for width in widths)
-text = [arguments.title, "=" * len(arguments.title), "",
+name = Path(arguments.out).name
+text = [".. " + "=" * 76, f".. {name} : frame runs' records, written by scripts/bench_excerpt.py", ".. " + "=" * 76, "",
+        arguments.title, "=" * len(arguments.title), "",
         "The frame runs compare every record with the reference model's. Their",
         "results on the RTL and on both netlists are given in the following table.", "",
         rule, " ".join(value.ljust(width) for value, width in zip(head, widths)).rstrip(), rule]

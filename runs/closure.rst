@@ -92,7 +92,9 @@ saw the corner's load, the divider, the accumulator and the band filters
 left the 200 worst endpoints of run 20 (all above +0.506 ns). No placement
 or floorplan change was made.
 
-Run 20's 20 worst paths in each mode are listed in ``runs/worst_paths.rst``.
+Run 20's 20 worst paths in each mode are listed in ``runs/worst_paths.rst``,
+as the flow's final timing reads them, which lies within 7 ps of sign-off on
+the worst endpoints (``runs/correlation.rst``).
 The worst setup path runs from ``u_pixel_input.row_source_q[12]`` to a
 window register (+0.362 ns in sign-off). Its largest stages are the source
 flip-flop (0.719 ns) and an ``sg13g2_buf_1`` (0.652 ns) in a repair chain

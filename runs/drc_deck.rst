@@ -31,15 +31,18 @@ extra1       ``LU.a``                         1122       0        finished
 extra2       ``LU.d``                         1715       0        finished
 extra3       ``LU.d1``                        1550       0        finished
 extra5       93 metal, fill and slit rules    925        0        finished
-extra4       ``LU.c``, ``LU.c1``              over 7000  none yet running
-extra0       179 rules (``NW``, ``pSD``,      over 7000  none yet running
+extra4       ``LU.c``, ``LU.c1``              over 19000 none yet running
+extra0       179 rules (``NW``, ``pSD``,      over 19000 none yet running
              ``CntB``, seal ring and others)
 ============ ================================ ========== ======== ==========
 
 No part that finished found a marker, so nothing was fixed. The latch-up
 rules ``LU.c`` and ``LU.c1`` and the 179 device and well rules of ``extra0``
-had not finished when this record was written, and the check gives no
-verdict until every part has ended. The deck was not run on run 20's layout,
+had not finished after 5 hours 16 minutes, when this record was written
+(10:28 on the checker's clock), and the check gives no verdict until every
+part has ended. Each part has six hours before it is stopped, so these two
+end, or time out, by 11:12. Neither the whole deck nor its verdict is
+therefore on record. The deck was not run on run 20's layout,
 which has the same floorplan, placement and taps but another clock tree and
 repair buffers. The whole deck on the final layout stays an open item in the
 README.

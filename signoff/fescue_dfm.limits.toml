@@ -44,6 +44,18 @@ modes          = ["shift"]
 period_ns      = 40.0       # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.6]
 
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["capture"]
+period_ns      = 40.0       # scan capture at the 25 MHz scan clock
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name           = ["pclk"]
+modes          = ["capture"]
+period_ns      = 40.0       # scan capture at the 25 MHz scan clock
+uncertainty_ns = [0.05, 0.6]
+
 # ------------------------------------------------------------------------------
 # Ports in functional mode
 # ------------------------------------------------------------------------------

@@ -6,10 +6,6 @@
 
 design  = "design.json"
 
-# The kit's extra DRC rules alone took over 100 minutes on this core; every
-# time-out is doubled so that the deck can end.
-patience = 2
-
 # Another layout build is judged with -D build=FOLDER.
 [vars]
 build = "build/fescue_dfm"

@@ -9,5 +9,9 @@
 name    = "fescue_dfm-deck"
 include = ["signoff/fescue_dfm.limits.toml", "signoff/fescue_dfm.block.toml"]
 
+# The extra parts of the deck were still running after 5 h 16 min on run 18's
+# layout, against a time-out of 6 h at patience 2. Patience 3 gives them 9 h.
+patience = 3
+
 [decks]
 extra_rules = true

@@ -38,6 +38,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ------------------------------------------------------------------------------
@@ -81,6 +85,20 @@ modes     = ["shift"]
 input_ns  = [0.0, 9.0]
 output_ns = [0.0, 10.0]
 
+# Scan capture: every port at the scan ports' budget, a fifth of the 40 ns
+# period, since the tester drives and strobes them all.
+[[timing.port]]
+name      = ["scan_en", "rst_n", "presetn", "pix_*", "rec_ready", "apb_psel", "apb_penable",
+             "apb_pwrite", "apb_paddr", "apb_pwdata", "scan_in*"]
+modes     = ["capture"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["rec_valid", "rec_data", "apb_prdata", "apb_pready", "apb_pslverr", "irq",
+             "scan_out*"]
+modes     = ["capture"]
+output_ns = [0.0, 8.0]
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -121,6 +139,15 @@ reason = "the APB reset clears u_apb_reset at once and is released through its t
 
 # Shift mode only moves the chains and is not searched for crossings, so the
 # resets need no entry there.
+
+# In capture, test mode bypasses both synchronizers, and the resets are tester
+# inputs timed with the 8 ns port budget against the clock of the flip-flops
+# they clear (constraints/capture.sdc).
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "test mode routes rst_n and presetn past their synchronizers; the tester holds them with the port budget, and recovery and removal are timed from the ports"
 
 # Handshake requests and acknowledges
 [[crossing]]

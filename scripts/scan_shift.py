@@ -166,6 +166,7 @@ def trace_chains(netlist, liberty, chain_count, clock_ports):
 
     for index in range(chain_count):
         flops = []
+        steps = []
         inversions = 0
         clocks = set()
         gated = 0
@@ -174,6 +175,7 @@ def trace_chains(netlist, liberty, chain_count, clock_ports):
         while True:
             kind, where, step_inversions = trace_back(net, instances, drivers, scan_inputs)
             inversions += step_inversions
+            steps.append(step_inversions)
             if kind == "port":
                 end = scan_inputs[where]
                 break
@@ -190,9 +192,15 @@ def trace_chains(netlist, liberty, chain_count, clock_ports):
             clocks.add(clock)
             gated += behind_gate
             net = connections.get("SCD", "")
+        # Inversions from each flop's Q to scan_out, and from scan_in to its Q
+        to_output = [sum(steps[:position + 1]) for position in range(len(flops))]
+        from_input = [inversions - count for count in to_output]
         flops.reverse()
+        to_output.reverse()
+        from_input.reverse()
         chains.append({"index": index, "length": len(flops), "source": end, "inversions": inversions, "gated": gated,
-                       "clocks": sorted(str(clock) for clock in clocks), "flops": flops})
+                       "clocks": sorted(str(clock) for clock in clocks), "flops": flops,
+                       "from_input": from_input, "to_output": to_output})
         if end is not None and end != index:
             faults.append(f"chain {index}: scan_out[{index}] is fed from scan_in[{end}]")
         if inversions % 2:
@@ -215,6 +223,17 @@ def trace_chains(netlist, liberty, chain_count, clock_ports):
 # Command line
 # ------------------------------------------------------------------------------
 
+def write_order(chains, path):
+    # Inversion counts are taken modulo 2, since only their parity matters.
+    lines = ["# chain position from_scan_in to_scan_out flop"]
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"]):
+            lines.append(f"{chain['index']} {position} {chain['from_input'][position] % 2} "
+                         f"{chain['to_output'][position] % 2} {flop.lstrip(chr(92))}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
 def trace_command(arguments):
     chains, faults, scan_flop_count = trace_chains(arguments.netlist, arguments.liberty, arguments.chains,
                                                    arguments.clocks)
@@ -227,11 +246,14 @@ def trace_command(arguments):
         print(f"{chain['index']:>5} {chain['length']:>6} {chain['gated']:>6} {source:>8} {','.join(chain['clocks']):<8} {first}")
     print(f"scan flops in the netlist: {scan_flop_count}, on chains: {sum(chain['length'] for chain in chains)}")
 
-    lengths = [chain["length"] for chain in chains]
-    output = Path(arguments.plusargs)
-    output.parent.mkdir(parents=True, exist_ok=True)
-    words = [f"+length{index}={length}" for index, length in enumerate(lengths)]
-    output.write_text("\n".join(words) + "\n")
+    if arguments.plusargs:
+        lengths = [chain["length"] for chain in chains]
+        output = Path(arguments.plusargs)
+        output.parent.mkdir(parents=True, exist_ok=True)
+        words = [f"+length{index}={length}" for index, length in enumerate(lengths)]
+        output.write_text("\n".join(words) + "\n")
+    if arguments.order:
+        write_order(chains, Path(arguments.order))
 
     section("Trace faults")
     for fault in faults:
@@ -247,7 +269,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"],
                         help="the first clocks chains 0 to N-2, the last clocks chain N-1")
-    parser.add_argument("--plusargs", required=True, help="file that receives the traced lengths")
+    parser.add_argument("--plusargs", help="file that receives the traced lengths")
+    parser.add_argument("--order", help="file that receives the flops of each chain from scan_in to scan_out")
     arguments = parser.parse_args()
     for path in [arguments.netlist] + arguments.liberty:
         if not Path(path).is_file():

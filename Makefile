@@ -11,6 +11,7 @@ SIGNOFF  := signoff/$(DESIGN).toml
 
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include flow/config.mk
@@ -88,14 +89,15 @@ $(BUILD)/7_final.odb: $(BUILD)/final.stamp
 
 # The final layout is timed in each mode in a session of its own, on the
 # corners' sign-off parasitics that the final stage wrote.
-$(REPORTS)/7_final_%.endpoints.rpt: $(BUILD)/7_final.odb flow/timing.tcl
+$(REPORTS)/7_final_%.endpoints.rpt: $(BUILD)/7_final.odb flow/timing.tcl constraints/%.sdc
 	TIMING_MODE=$* TIMING_SDC=constraints/$*.sdc $(call run_pnr,flow/timing.tcl,$(LOGS)/timing_$*.log)
 
 floorplan: $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
-final:     $(BUILD)/7_final.odb $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt
+final:     $(BUILD)/7_final.odb $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt \
+           $(REPORTS)/7_final_capture.endpoints.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -128,11 +130,16 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/7_final.odb flow/views.tcl $(SHIFT_SDC)
 	VIEW=sdc_shift VIEW_SDC=$(SHIFT_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_sdc_shift.log)
 	$(call strip_pnr_header,$@)
 
+$(VIEWS)/$(DESIGN)_capture.sdc: $(BUILD)/7_final.odb flow/views.tcl $(CAPTURE_SDC)
+	VIEW=sdc_capture VIEW_SDC=$(CAPTURE_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/9_views_sdc_capture.log)
+	$(call strip_pnr_header,$@)
+
 $(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/7_final.odb scripts/pin_table.py
 	python3 scripts/pin_table.py --def $(BUILD)/7_final.def --out $@
 
 views: gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv
+       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc \
+       $(VIEWS)/$(DESIGN)_pins.csv
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -144,13 +151,14 @@ HANDOFF := handoff
 HANDOFF_VIEWS := $(VIEWS)/$(DESIGN).lef:7_final:all:committed \
     $(VIEWS)/$(DESIGN)_slow.lib:7_final:slow:committed $(VIEWS)/$(DESIGN)_fast.lib:7_final:fast:committed \
     $(VIEWS)/$(DESIGN)_func.sdc:7_final:all:committed $(VIEWS)/$(DESIGN)_shift.sdc:7_final:all:committed \
-    $(VIEWS)/$(DESIGN)_pins.csv:7_final:all:committed \
+    $(VIEWS)/$(DESIGN)_capture.sdc:7_final:all:committed $(VIEWS)/$(DESIGN)_pins.csv:7_final:all:committed \
     $(VIEWS)/$(DESIGN).v:7_final:all:checksum $(BUILD)/$(DESIGN).gds:8_gds:all:checksum
 
 handoff: views
 	@mkdir -p $(HANDOFF)
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv $(HANDOFF)/
+	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc \
+	    $(VIEWS)/$(DESIGN)_pins.csv $(HANDOFF)/
 	python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --out $(HANDOFF)/MANIFEST
 
 check-handoff: views
@@ -288,11 +296,20 @@ check-lead: $(VIEWS)/$(DESIGN).v
 	    --slow-spef $(BUILD)/7_final_slow.spef \
 	    --slow-libs $(SLOW_LIB_FILES) --report $(CHECKS)/sram_lead.rpt
 
+# scan_en in the capture mode, from its port to every scan-enable pin of the
+# flip-flops and clock gates, at both corners.
+check-scan-enable: $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_enable.py --netlist $(VIEWS)/$(DESIGN).v --sdc $(CAPTURE_SDC) \
+	    --slow-spef $(BUILD)/7_final_slow.spef --fast-spef $(BUILD)/7_final_fast.spef \
+	    --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) --report $(CHECKS)/scan_enable.rpt
+
 WORST_PATHS_TITLE ?= Worst paths of the final layout
 worst-paths: final
 	@mkdir -p $(CHECKS)
 	python3 scripts/worst_paths.py --title "$(WORST_PATHS_TITLE)" \
 	    --paths func=$(REPORTS)/7_final_func.paths.rpt shift=$(REPORTS)/7_final_shift.paths.rpt \
+	    capture=$(REPORTS)/7_final_capture.paths.rpt \
 	    --out $(CHECKS)/worst_paths.rst
 
 # The 384x192 frame runs, without and with random input gaps, on the RTL and
@@ -302,10 +319,12 @@ records-excerpt:
 	python3 scripts/bench_excerpt.py --signoff build/signoff-full --title "$(RECORDS_TITLE)" --out runs/records.rst
 
 CORRELATION_TITLE ?= Flow against sign-off
-correlation: $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt
+correlation: $(REPORTS)/7_final_func.endpoints.rpt $(REPORTS)/7_final_shift.endpoints.rpt \
+             $(REPORTS)/7_final_capture.endpoints.rpt
 	@mkdir -p $(CHECKS)
 	python3 scripts/correlation.py --signoff build/signoff-full/timing --title "$(CORRELATION_TITLE)" \
 	    --flow func=$(REPORTS)/7_final_func.endpoints.rpt shift=$(REPORTS)/7_final_shift.endpoints.rpt \
+	    capture=$(REPORTS)/7_final_capture.endpoints.rpt \
 	    --out $(CHECKS)/correlation.rst
 
 check-em: $(BUILD)/7_final.odb
@@ -326,7 +345,7 @@ check-utilization:
 	    --lef $(MACRO_LEFS) --report $(CHECKS)/utilization.rpt
 
 # Every check runs, and the target fails if any of them did.
-LAYOUT_CHECKS := check-skew check-lead check-enable check-em check-tm2 check-utilization
+LAYOUT_CHECKS := check-skew check-lead check-enable check-scan-enable check-em check-tm2 check-utilization
 layout-checks:
 	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	    echo "layout checks: $$failed of $(words $(LAYOUT_CHECKS)) failed"; test $$failed -eq 0
@@ -390,12 +409,19 @@ check-tm2-bad:
 	@$(call refused,python3 scripts/tm2_spacing.py --gds $(BAD_OUT)/tm2_spacing_bad.gds \
 	    --report $(BAD_OUT)/tm2_spacing.rpt,$(BAD_OUT)/tm2_spacing.log)
 
+# One scan flip-flop has its scan enable tied low, so scan_en does not reach it.
+check-scan-enable-bad:
+	@$(call refused,python3 scripts/scan_enable.py --netlist $(BAD)/scan_enable_bad/bad.v --top scan_enable_bad \
+	    --sdc $(BAD)/scan_enable_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) --fast-libs $(FAST_LIB_FILES) \
+	    --report $(BAD_OUT)/scan_enable.rpt,$(BAD_OUT)/scan_enable.log)
+	@grep -q "^miss: u_second/SCE is not timed from scan_en$$" $(BAD_OUT)/scan_enable.log
+
 check-utilization-bad:
 	@$(call refused,python3 scripts/utilization.py --floorplan-def $(BAD)/utilization_bad/bad.def \
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
-              check-utilization-bad check-pins-bad
+              check-utilization-bad check-pins-bad check-scan-enable-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \
@@ -493,7 +519,7 @@ signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k scan-shift xcheck || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:
@@ -501,7 +527,7 @@ check-stage:
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
-CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases
+CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases scan-capture-bad
 
 ci:
 	-$(MAKE) final
@@ -513,6 +539,9 @@ ci:
 	    else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Further checks, each in a file of its own
+-include $(sort $(wildcard make/*.mk))
 
 clean:
 	rm -rf $(BUILD)

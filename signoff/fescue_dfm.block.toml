@@ -214,5 +214,9 @@ built     = "$build/views/fescue_dfm_shift.sdc"
 committed = "handoff/fescue_dfm_shift.sdc"
 
 [[rebuilt]]
+built     = "$build/views/fescue_dfm_capture.sdc"
+committed = "handoff/fescue_dfm_capture.sdc"
+
+[[rebuilt]]
 built     = "$build/views/fescue_dfm_pins.csv"
 committed = "handoff/fescue_dfm_pins.csv"

@@ -127,18 +127,20 @@ the antenna data of the signal pins.
 5 Clocks
 ========
 
-The clocks are given in the following table. The two clocks are never
-related inside the block, and all paths between them are bounded to one
-core period. The chip may therefore take ``pclk`` from any source.
+The clocks are given in the following table. In functional and shift mode
+the two clocks are never related inside the block, and all paths between
+them are bounded to one core period. The chip may therefore take ``pclk``
+from any source. In capture mode both clocks come from the tester's scan
+clock (section 9).
 
-===== ============ ============ ============ ============ ============
-Clock Function     Period,      Period,      Setup        Hold
-                   func (ns)    shift (ns)   uncertainty  uncertainty
-                                             (ns)         (ns)
-===== ============ ============ ============ ============ ============
-clk   pixel clock  7.843        40           0.24         0.05
-pclk  APB clock    20           40           0.60         0.05
-===== ============ ============ ============ ============ ============
+===== ============ ============ ============ ============ ============ ============
+Clock Function     Period,      Period,      Period,      Setup        Hold
+                   func (ns)    shift (ns)   capture (ns) uncertainty  uncertainty
+                                                          (ns)         (ns)
+===== ============ ============ ============ ============ ============ ============
+clk   pixel clock  7.843        40           40           0.24         0.05
+pclk  APB clock    20           40           40           0.60         0.05
+===== ============ ============ ============ ============ ============ ============
 
 The port budgets of section 6 count from the mean arrival of each clock at
 the block's registers, not from its pin. The chip's tree must therefore
@@ -208,9 +210,16 @@ wire delays.
 
 ``rst_n`` and ``presetn`` reach only their synchronizers. Their paths from
 the pin are bounded to one core period (7.843 ns), and their hold is not
-checked, so the chip can drive them from any clock or none. ``scan_en`` and
-``test_mode`` are constants in each mode (0 in functional mode, 1 in shift),
-so no timing through them was checked.
+checked, so the chip can drive them from any clock or none. ``test_mode`` is
+a constant in each mode (0 in functional mode, 1 in shift and capture).
+``scan_en`` is held at 0 in functional mode and at 1 in shift.
+
+In capture mode every input and output has a budget of 8.0 ns and an
+earliest arrival of 0.0 ns, a fifth of the 40 ns period, because the tester
+drives and strobes them all. ``scan_en`` and ``rst_n`` are timed against
+both clocks, since they reach flip-flops of both domains, and ``presetn``
+against ``pclk``. With ``test_mode`` high the resets bypass their
+synchronizers, so their recovery and removal are timed from the pins.
 
 7 Resets
 ========
@@ -350,17 +359,57 @@ Chain Clock Flip-flops Flush test Run
 ===== ===== ========== ========== ========
 
 ``test_mode`` bypasses both reset synchronizers and holds all SRAM enables
-low, and ``scan_en`` opens all clock gates and selects the scan inputs. The
-tester drives the pins in the following order:
+low, and ``scan_en`` opens all clock gates and selects the scan inputs. Both
+clocks are driven from the tester's 25 MHz scan clock, in phase at the
+block's pins. One clock domain is captured at a time, so a capture cycle
+pulses either ``clk`` (chains 0 to 14) or ``pclk`` (chain 15), never both.
+The tester drives the pins in the following order:
 
 1. With both clocks running, hold ``rst_n`` and ``presetn`` high, because in
    test mode they reach the flip-flops directly.
-2. Assert ``test_mode``, then ``scan_en``, and shift for at least as many
-   cycles as the longest chain holds flip-flops.
-3. For a capture, drop ``scan_en`` with ``test_mode`` still high.
-4. To leave test mode, drop ``scan_en``, assert ``rst_n`` and ``presetn``,
+2. Assert ``test_mode``, then ``scan_en``, and shift on both clocks for at
+   least 1,083 cycles, the length of the longest chain.
+3. Drop ``scan_en`` between 0.0 and 8.0 ns after the last shift edge.
+4. One period (40 ns) after the last shift edge, give one capture pulse on
+   the clock of the domain under test. The other clock stays low for the
+   whole cycle.
+5. Raise ``scan_en`` between 0.0 and 8.0 ns after the capture edge, and shift
+   the response out on both clocks. The next pattern can be loaded in the
+   same shift.
+6. To leave test mode, drop ``scan_en``, assert ``rst_n`` and ``presetn``,
    drop ``test_mode``, and release the resets after their minimum lengths
    (section 7).
+
+A path from one domain to the other is launched at the last shift edge and
+captured one period later, and its setup is timed that way. Its hold is not
+checked, because the launching clock does not pulse in the capture cycle.
+Pulsing both clocks in one capture cycle is not allowed. A trial on run 20
+that timed both clocks together found at least 200 endpoints between the
+domains (synchronizer first stages, held configuration and baseline data)
+missing hold by up to 0.97 ns at the fast corner. Any skew between the two clocks at the pins during test comes off
+the setup slack of these paths, which is above 22 ns.
+
+The capture mode's timing and the gate-level capture test of the final
+netlist are given in the following table. The test loads a pattern into
+all 16 chains, gives one capture pulse with ``scan_en`` low, unloads the
+chains and compares every flip-flop with the synthesized netlist, whose
+registers are set to the same values by name and clocked once. The SRAM
+read data are set to the same random words in both simulations.
+
+==================================== ============= ============= ========
+Item                                 Slow corner   Fast corner   Run
+==================================== ============= ============= ========
+Setup slack                          +22.02 ns     +28.14 ns     run 20
+Hold slack                           +0.203 ns     +0.042 ns     run 20
+Recovery slack (resets from pins)    +24.17 ns     +28.81 ns     run 20
+Removal slack (resets from pins)     +0.284 ns     +0.097 ns     run 20
+``scan_en`` to 16,968 flip-flop and  +22.00 ns     +0.042 ns     run 20
+9 clock-gate enable pins             (setup)       (hold)
+Capture test, ``clk``, 4 random      16,968 flip-flops each,     run 20
+patterns and all ones                0 mismatches
+Capture test, ``pclk``, 4 random     16,968 flip-flops each,     run 20
+patterns and all ones                0 mismatches
+==================================== ============= ============= ========
 
 The baseline store keeps its contents through a scan test, because its
 enable stays low while ``test_mode`` is high.
@@ -394,10 +443,10 @@ Dynamic drop                     Only the static drop was analysed, because that
                                  that the block was given.
 Workload power at slow and fast  The sign-off command measured the workload's power at the
                                  typical corner only (run 20).
-Scan capture and test exit       Only the functional and shift modes are constrained, and the
-                                 scan simulation only shifts. The capture cycle, the switching
-                                 of ``scan_en`` and the exit sequence were neither timed nor
-                                 simulated, and no test patterns were generated.
+Scan test exit and patterns      The exit from test mode was not simulated, and the capture
+                                 test holds both resets inactive. The capture test runs without
+                                 delays, so its timing rests on the capture mode's sign-off.
+                                 No test patterns were generated for the tester.
 Equivalence with the RTL         Sign-off's RTL check leaves 1,035 of 56,480 compare points on
                                  20,000 random cycles (run 20). The project's own proofs cover
                                  them (README, section 1.1). The scan outputs were not

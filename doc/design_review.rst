@@ -385,3 +385,37 @@ for. Each entry gives the check or record that shows the fix.
      - medium
      - The integration notes were completed.
      - Integration notes, sections 2 to 10
+
+7 Release 1.0.1 review
+======================
+
+The findings below concern two items that release 1.0 left open and that
+bear on the block's acceptance into the chip. Each entry gives the run or
+test that shows its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - D1
+     - The kit's extra DRC rules (latch-up, device and well rules) had no
+       verdict on any layout of the block.
+     - high
+     - D1_FIX
+     - D1_SHOWN
+   * - D2
+     - Scan capture, the cycle with ``scan_en`` low and ``test_mode`` high,
+       had never been timed or simulated.
+     - high
+     - Capture mode added (``constraints/capture.sdc``), with one clock
+       domain captured at a time and every port at 8.0 ns. Timed at both
+       corners in sign-off with setup, hold, recovery and removal, and
+       ``scan_en`` to every scan-enable pin. The layout did not change.
+     - Sign-off ``slack`` and ``constrained`` in the capture mode,
+       ``make check-scan-enable``, ``make scan-capture`` and
+       ``make scan-capture-bad``, ``runs/capture.rst``

@@ -58,6 +58,9 @@ The lines below are from the sign-off command's report::
   hold_slack_capture_fast_1p32V_m40C_ns 0.042116
   setup_slack_capture_slow_1p08V_125C_ns 22.022757
 
+The whole ``--record`` run from a clean clone at ``5cba16c`` gave the same
+figures in all three modes.
+
 ``make check-scan-enable`` times ``scan_en`` from its pin to every
 scan-enable pin at both corners. All 16,968 flip-flop pins and 9 clock-gate
 pins are timed, with worst setup +22.004 ns (slow) and worst hold

@@ -1,48 +1,160 @@
 .. ============================================================================
-.. drc_deck.rst : the kit's whole DRC deck on run 18's layout
+.. drc_deck.rst : the kit's whole DRC deck on the block
 .. ============================================================================
 
 ==============================
 Run record: the whole DRC deck
 ==============================
 
-The kit's extra DRC rules had never finished on this layout: they were still
-running after 90 minutes in run 9, and every whole sign-off run since has set
-``[decks] extra_rules = false``. They were run once on their own, with
-``signoff run signoff/fescue_dfm_deck.toml --only drc -j 4 --out
-build/signoff-deck``, on run 18's layout (GDS ``8806ae8b``, DEF
-``75e9293788``), in the background while the closure of runs 19 and 20 went
-on. ``signoff/fescue_dfm_deck.toml`` includes the same locked limits and the
-same block file as ``signoff/fescue_dfm.toml`` and differs only in
-``[decks]``. Both files set ``patience = 2``, which doubles the deck's
-three-hour time-out. The density rules were left out, since metal fill is
-the chip's.
+The kit's DRC deck has main rules and extra rules. Every whole sign-off run
+of the block takes the main rules only (``[decks] extra_rules = false``), as
+a release of over 10,000 cells does. The whole deck is run on its own with
+``signoff/fescue_dfm_deck.toml``, which includes the same locked limits and
+block file and differs only in ``[decks]`` and its patience. The density
+rules are left out, since metal fill is the chip's.
 
-The deck runs as parts, one KLayout session each on one core, from 05:12
-on the checker's clock. Their state is given in the following table.
+1 Run 20's layout
+=================
+
+The whole deck was started on the release layout (run 20, GDS ``144697ff``)
+at 12:12 on the checker's clock with::
+
+  signoff run signoff/fescue_dfm_deck.toml --only drc \
+      -D build=BUILD/fescue_dfm --out OUT
+
+``patience = 3`` gives each part nine hours. The command checks a copy of
+the GDS in which the kit's SRAM macros are black boxes, and runs each part
+as one KLayout session on one core. The state of the parts is given in the
+following table.
 
 ============ ================================ ========== ======== ==========
 Part         Rules                            Time (s)   Markers  State
 ============ ================================ ========== ======== ==========
-front        main rules, front end, tiled     888        0        finished
-back         main rules, back end, tiled      850        0        finished
-wells        main rules, wells, tiled         1064       0        finished
-extra1       ``LU.a``                         1122       0        finished
-extra2       ``LU.d``                         1715       0        finished
-extra3       ``LU.d1``                        1550       0        finished
-extra5       93 metal, fill and slit rules    925        0        finished
-extra4       ``LU.c``, ``LU.c1``              over 19000 none yet running
-extra0       179 rules (``NW``, ``pSD``,      over 19000 none yet running
-             ``CntB``, seal ring and others)
+front        main rules, front end, tiled     719        0        finished
+back         main rules, back end, tiled      725        0        finished
+wells        main rules, wells, tiled         794        0        finished
+extra1       ``LU.a``                         897        0        finished
+extra2       ``LU.d``                         1512       0        finished
+extra3       ``LU.d1``                        1686       0        finished
+extra5       93 metal, fill and slit rules    957        0        finished
+extra4       ``LU.c``, ``LU.c1``              over 13055 none yet running
+extra0       179 rules (``NW``, ``pSD``,      over 13055 none yet running
+             ``Act``, ``CntB`` and others)
 ============ ================================ ========== ======== ==========
 
-No part that finished found a marker, so nothing was fixed. The latch-up
-rules ``LU.c`` and ``LU.c1`` and the 179 device and well rules of ``extra0``
-had not finished after 5 hours 16 minutes, when this record was written
-(10:28 on the checker's clock), and the check gives no verdict until every
-part has ended. Each part has six hours before it is stopped, so these two
-end, or time out, by 11:12. Neither the whole deck nor its verdict is
-therefore on record. The deck was not run on run 20's layout,
-which has the same floorplan, placement and taps but another clock tree and
-repair buffers. The whole deck on the final layout stays an open item in the
-README.
+No part that finished found a marker. The times of the two running parts
+are those at 15:56 on the checker's clock, when this record was last
+written. The check gives no verdict until every part has ended, so the deck
+has no verdict on this layout.
+
+2 Cause of the time
+===================
+
+The two slow parts were timed with KLayout 0.30.8 in batch mode, flat and
+on one thread as the command runs them, with the kit's
+``sg13g2_maximal.drc`` cut down to the rules and layer definitions of each
+part (179 rules and 414 layer definitions, and ``LU.c`` with ``LU.c1`` and
+36 definitions). The inputs were cuts of the layout that the command
+checks: full-height windows of increasing width and full-width strips a few
+rows high. The times are KLayout's own and are given in the following table.
+A time with "over" is a run that was stopped, and is a lower bound only.
+
+============ ============================= ==================== ====================
+Cut          Size (um)                     179 device and well  ``LU.c``, ``LU.c1``
+                                           rules (s)            (s)
+============ ============================= ==================== ====================
+h300         300 x 1184                    156                  99
+h600         600 x 1184                    477                  311
+h600b        600 x 1184, at x 1300         not run              393
+q600         600 x 593                     not run              190
+h1200        1200 x 1184                   1907                 1488
+h2400        2400 x 1184                   over 3600            over 3600
+s4, quarter  1184 x 15.1 (4 rows)          10                   11
+s4, half     2369 x 15.1                   23                   45
+s4, 3/4      3554 x 15.1                   38                   163
+s4           4738 x 15.1                   71                   392
+s4m          4738 x 15.1, SRAM rows        186                  97
+s8           4738 x 30.2 (8 rows)          not run              1096
+============ ============================= ==================== ====================
+
+The time is linear in the number of rows (q600 against h600b) and grows
+with the length of the rows as L^2 to L^3.2, not with the area. A strip of
+eight rows (0.14 mm2) took 11 times as long for the latch-up rules as the
+300 um window (0.36 mm2).
+
+The cause is the substrate tie. The ``Activ`` strip that ties each pair of
+rows to VSS is one polygon per row pair, up to 4,718 um long with about
+24,000 vertices, because the N+ ``Activ`` of the filler cells abuts it. The
+step that dominates the latch-up part (``NAct`` pieces that touch the tie)
+tests every N+ piece against the whole polygon. In the device part,
+``Act.c`` (poly enclosed by ``Activ`` outside the SRAM marker) dominates.
+Its ``Activ`` not ``SRAM`` merges ``Activ`` into the same row-long polygons
+once an SRAM shape lies within its extent: at 600 um the same check took 8 s
+without the SRAM marker layer and 236 s with it, with the same 275 markers.
+
+Summing the measured cost of each of the block's 309 tie strips (2,244 to
+4,718 um long) gives 3.0 to 3.4 hours for the latch-up part and 5.5 hours
+for the device part. Full-height windows cost 1.4 to 1.8 times more per row
+than strips, and the latch-up part ran for over 5 hours on run 18's layout,
+so these sums are low. Extrapolating the full-height windows instead gives
+9 to 15 hours and about 11 hours, which leaves out the rows that the SRAM
+columns shorten. The two methods differ by about two, so the estimate is
+5.3 to 9 hours for the latch-up part and 6 to 11 hours for the device
+part, with low to moderate confidence. On run 20's layout both were still
+running after 3 h 37 min (section 1). The item stands in
+``signoff/pending`` with a reason that starts with ``tool:``.
+
+3 The standing-in check
+=======================
+
+``make drc-windows`` runs the same two parts of the kit's deck, built at run
+time from the deck where the PDK installs it, over full-height windows of
+the GDS in parallel. Each window has a core about 300 um wide and a border
+of 150 um. The border is set by ``Pad.a1``, which opens ``Passiv`` by 75 um,
+so its result at a point depends on shapes up to 150 um away; the next
+longest reaches are ``LBE.e`` (50 um) and ``LU.c`` (6 um along ``Activ``).
+The script refuses a smaller border. A marker counts once, in the window
+whose core holds its centre.
+
+The run on run 20's GDS (``144697ff``) is given in the following table.
+
+========================== ===============================================
+Item                       Result
+========================== ===============================================
+Windows                    16, 296 um cores, full height, 150 um border
+Jobs                       6 in parallel, at most 1.95 GB each
+Time                       41.9 min, the longest window 693 s
+Markers in the cores       0, in all 181 rules
+Markers in the borders     30,369, all within 0.3 um of a cut line
+========================== ===============================================
+
+The markers in the borders are made by the cut itself and lie in no core,
+so none is counted. Of the 13,519 CPU seconds, the tie step took 4,989,
+``Act.c`` 2,330, ``LU.c`` 936, ``pSD.d`` 605 and ``LU.c1`` 543.
+
+The check is not the command's. Each SRAM macro keeps only its outline and
+SRAM marker layers, where the command's copy also keeps some of its Metal2
+to Metal4; over the east macro column every front-end, well, marker and
+outline layer matched the command's copy. Distances up to 150 um are exact,
+but a rule that selects whole polygons sees only the part of a polygon
+longer than the border that lies in the window (the row-long ties, ``NWell``
+and ``pSD``). The check is not proven equal to the two parts, which have
+never ended on this block.
+
+``make drc-windows-bad`` cuts a 900 x 90 um piece of the block's GDS with
+the west 64x64 macro, and plants one ``LU.c`` violation (an N+ tie abutting
+a PMOS drain, with no contact of its own and its far end 9 um from the
+drain contact, beyond the rule's 6 um) and one ``NW.a`` violation (an
+``NWell`` 0.5 um wide, under the rule's 0.62 um). The check found markers of
+exactly those two rules, 2 markers in 10 windows in 0.4 minutes, and the
+target passed only because of that refusal. The same cut without the
+planted shapes gives no marker.
+
+4 Run 18's layout
+=================
+
+The whole deck ran once before, on run 18's layout (GDS ``8806ae8b``), with
+``patience = 2``. The main rules and ``extra1``, ``extra2``, ``extra3`` and
+``extra5`` finished with no marker (888, 850, 1064, 1122, 1715, 1550 and
+925 s). ``extra4`` and ``extra0`` were still running after 5 hours 16
+minutes, and the run ended without a verdict when its session ended.

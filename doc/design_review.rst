@@ -406,8 +406,16 @@ test that shows its state.
      - The kit's extra DRC rules (latch-up, device and well rules) had no
        verdict on any layout of the block.
      - high
-     - D1_FIX
-     - D1_SHOWN
+     - Open, listed as a ``tool:`` item. The whole deck ran on run 20's
+       layout, and seven of its nine parts ended with no marker. The
+       latch-up part and the 179 device and well rules grow faster than
+       the square of the row length, because each row pair's substrate tie
+       is one polygon 4.7 mm long, and would take 5.3 to 9 and 6 to 11
+       hours. ``make drc-windows`` runs those two parts over overlapping
+       windows and stands in. It found no
+       marker on run 20's GDS.
+     - ``runs/drc_deck.rst``, ``signoff/pending``, ``make drc-windows``,
+       ``make drc-windows-bad`` (planted ``LU.c`` and ``NW.a``)
    * - D2
      - Scan capture, the cycle with ``scan_en`` low and ``test_mode`` high,
        had never been timed or simulated.

@@ -18,7 +18,8 @@ between the ISP back end to the north and the statistics DMA to the south.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
 The layout passed a whole sign-off run on run 20's layout (SIGNOFF PASS at
-commit ``ea10279``). Each measured figure below stands in one table, beside
+commit ``ea10279``), and again with the scan capture mode added (commit
+``5cba16c``). Each measured figure below stands in one table, beside
 the run that made it. Functions, registers and resets are those of the
 specification and of the interface document.
 
@@ -36,6 +37,7 @@ Timing model, slow   ``fescue_dfm_slow.lib``    1.08 V, 125 C, maximum RC       
 Timing model, fast   ``fescue_dfm_fast.lib``    1.32 V, -40 C, minimum RC           yes
 Constraints, func    ``fescue_dfm_func.sdc``    all corners                         yes
 Constraints, shift   ``fescue_dfm_shift.sdc``   all corners                         yes
+Constraints, capture ``fescue_dfm_capture.sdc`` all corners                         yes
 Pin table            ``fescue_dfm_pins.csv``    none                                yes
 Netlist              ``fescue_dfm.v``           none                                checksum
 Layout               ``fescue_dfm.gds``         none                                checksum
@@ -389,12 +391,8 @@ domains (synchronizer first stages, held configuration and baseline data)
 missing hold by up to 0.97 ns at the fast corner. Any skew between the two clocks at the pins during test comes off
 the setup slack of these paths, which is above 22 ns.
 
-The capture mode's timing and the gate-level capture test of the final
-netlist are given in the following table. The test loads a pattern into
-all 16 chains, gives one capture pulse with ``scan_en`` low, unloads the
-chains and compares every flip-flop with the synthesized netlist, whose
-registers are set to the same values by name and clocked once. The SRAM
-read data are set to the same random words in both simulations.
+The capture mode's timing on run 20's layout is given in the following
+table.
 
 ==================================== ============= ============= ========
 Item                                 Slow corner   Fast corner   Run
@@ -403,13 +401,17 @@ Setup slack                          +22.02 ns     +28.14 ns     run 20
 Hold slack                           +0.203 ns     +0.042 ns     run 20
 Recovery slack (resets from pins)    +24.17 ns     +28.81 ns     run 20
 Removal slack (resets from pins)     +0.284 ns     +0.097 ns     run 20
-``scan_en`` to 16,968 flip-flop and  +22.00 ns     +0.042 ns     run 20
-9 clock-gate enable pins             (setup)       (hold)
-Capture test, ``clk``, 4 random      16,968 flip-flops each,     run 20
-patterns and all ones                0 mismatches
-Capture test, ``pclk``, 4 random     16,968 flip-flops each,     run 20
-patterns and all ones                0 mismatches
+``scan_en`` to 16,977 scan-enable    +22.00 ns     +0.042 ns     run 20
+pins, setup and hold
 ==================================== ============= ============= ========
+
+The gate-level capture test of the final netlist loads a pattern into all
+16 chains, gives one capture pulse with ``scan_en`` low, unloads the chains
+and compares every flip-flop with the synthesized netlist, whose registers
+are set to the same values by name and clocked once. The SRAM read data are
+set to the same random words in both simulations. On run 20's netlist it
+compared all 16,968 flip-flops after each of ten captures, four random
+patterns and the all-ones pattern on each clock, with no mismatch.
 
 The baseline store keeps its contents through a scan test, because its
 enable stays low while ``test_mode`` is high.
@@ -428,11 +430,14 @@ Metal fill and density rules     The block places filler cells only. Density is 
                                  the block's area, and the block's DRC did not check density.
 Decoupling capacitance           None was placed, because the kit's decap cells break Metal1
                                  spacing.
-Kit's extra DRC rules            Run on their own on run 18's layout, which had the same
-                                 floorplan and placement. Their state is in
-                                 ``runs/drc_deck.rst``. They were not run on run 20's layout,
-                                 which passed the main rules, so the chip's DRC with the
-                                 whole deck must cover the block.
+Kit's extra DRC rules            The whole deck ran on run 20's layout. Every part but the
+                                 latch-up rules ``LU.c`` and ``LU.c1`` and the 179 device and
+                                 well rules ended with no marker. Those two cannot end within
+                                 a run of the sign-off command on this outline, so the deck
+                                 has no verdict. ``make drc-windows`` ran the same two parts
+                                 over overlapping windows of run 20's GDS and stands in for
+                                 them (``runs/drc_deck.rst``). The chip's DRC with the whole
+                                 deck must still cover the block.
 DRC and LVS inside the SRAMs     The kit's macros were checked as black boxes.
 Antennas of the chip's wires     The block checked its nets. The wires that reach its pins
                                  belong to the chip's antenna run, which reads the pins'

@@ -67,6 +67,7 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 20         release    +0.362     0.000    +0.085    n/a      0     3 594 886   records.rst
 20         capture    +22.022    0.000    +0.042    n/a      0     3 594 886   capture.rst
 20         record 3   +0.362     0.000    +0.042    n/a      0     3 594 886   capture.rst
+20         release    +0.362     0.000    +0.042    n/a      0     3 594 886   capture.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -76,7 +77,8 @@ at ``ea10279``, and its release rows the ``--release`` runs at ``5029818``
 and ``0188afa``. Its capture row is the sign-off timing of the capture mode
 alone, and its ``record 3`` row the clean-clone ``make signoff
 SIGNOFF_ARGS=--record`` at ``5cba16c``, in which the hold figure is the
-capture mode's (the functional mode's stays +0.085 ns).
+capture mode's (the functional mode's stays +0.085 ns). The last release row
+is the ``--release`` run of release 1.0.1 at ``529a9a2``.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

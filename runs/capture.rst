@@ -98,6 +98,23 @@ pclk  all ones 16,968     62                0          0
 the test reads. The test then failed 4 of its 14 checks, with 35 mismatches
 on 19 flip-flops, both swapped names among them.
 
+Release run
+-----------
+
+Release 1.0.1 (commit ``529a9a2``) was run with ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone whose flow had been built at
+``5cba16c``. Lines from its log::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      7 of 7 items passed, 1 s
+  PASS  slack        57 of 57 items passed, 884 s
+  PASS  constrained  26 of 26 items passed, 1344 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fescue_dfm: 31 passed; not applicable: frozen, levels, faults
+  layout checks: 0 of 7 failed
+  scan capture: 0 of 14 checks failed
+  signoff: 0 of 3 parts failed
+
 Not checked
 -----------
 

@@ -37,15 +37,16 @@ extra1       ``LU.a``                         897        0        finished
 extra2       ``LU.d``                         1512       0        finished
 extra3       ``LU.d1``                        1686       0        finished
 extra5       93 metal, fill and slit rules    957        0        finished
-extra4       ``LU.c``, ``LU.c1``              over 13055 none yet running
-extra0       179 rules (``NW``, ``pSD``,      over 13055 none yet running
+extra4       ``LU.c``, ``LU.c1``              over 19581 none yet running
+extra0       179 rules (``NW``, ``pSD``,      over 19581 none yet running
              ``Act``, ``CntB`` and others)
 ============ ================================ ========== ======== ==========
 
 No part that finished found a marker. The times of the two running parts
-are those at 15:56 on the checker's clock, when this record was last
-written. The check gives no verdict until every part has ended, so the deck
-has no verdict on this layout.
+are those at 17:45 on the checker's clock, when this record was last
+written, 5 h 26 min after they started. The check gives no verdict until
+every part has ended, so the deck has no verdict on this layout. The run
+was left going, and ends with the session that holds it.
 
 2 Cause of the time
 ===================
@@ -101,7 +102,7 @@ so these sums are low. Extrapolating the full-height windows instead gives
 columns shorten. The two methods differ by about two, so the estimate is
 5.3 to 9 hours for the latch-up part and 6 to 11 hours for the device
 part, with low to moderate confidence. On run 20's layout both were still
-running after 3 h 37 min (section 1). The item stands in
+running after 5 h 26 min (section 1). The item stands in
 ``signoff/pending`` with a reason that starts with ``tool:``.
 
 3 The standing-in check

@@ -68,7 +68,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call run_pnr,flow/pdn.tcl,$(LOGS)/3_pdn.log)
 
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl scripts/spare_plan.py $(STAGE_COMMON)
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	$(call run_pnr,flow/place.tcl,$(LOGS)/4_place.log)
 
@@ -139,7 +139,7 @@ $(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/7_final.odb scripts/pin_table.py
 
 views: gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
        $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc \
-       $(VIEWS)/$(DESIGN)_pins.csv
+       $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN)_spares.csv
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -152,13 +152,14 @@ HANDOFF_VIEWS := $(VIEWS)/$(DESIGN).lef:7_final:all:committed \
     $(VIEWS)/$(DESIGN)_slow.lib:7_final:slow:committed $(VIEWS)/$(DESIGN)_fast.lib:7_final:fast:committed \
     $(VIEWS)/$(DESIGN)_func.sdc:7_final:all:committed $(VIEWS)/$(DESIGN)_shift.sdc:7_final:all:committed \
     $(VIEWS)/$(DESIGN)_capture.sdc:7_final:all:committed $(VIEWS)/$(DESIGN)_pins.csv:7_final:all:committed \
+    $(VIEWS)/$(DESIGN)_spares.csv:7_final:all:committed \
     $(VIEWS)/$(DESIGN).v:7_final:all:checksum $(BUILD)/$(DESIGN).gds:8_gds:all:checksum
 
 handoff: views
 	@mkdir -p $(HANDOFF)
 	cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
 	    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc \
-	    $(VIEWS)/$(DESIGN)_pins.csv $(HANDOFF)/
+	    $(VIEWS)/$(DESIGN)_pins.csv $(VIEWS)/$(DESIGN)_spares.csv $(HANDOFF)/
 	python3 scripts/manifest.py --view $(HANDOFF_VIEWS) --out $(HANDOFF)/MANIFEST
 
 check-handoff: views
@@ -345,7 +346,8 @@ check-utilization:
 	    --lef $(MACRO_LEFS) --report $(CHECKS)/utilization.rpt
 
 # Every check runs, and the target fails if any of them did.
-LAYOUT_CHECKS := check-skew check-lead check-enable check-scan-enable check-em check-tm2 check-utilization
+LAYOUT_CHECKS := check-skew check-lead check-enable check-scan-enable check-em check-tm2 check-utilization \
+                 check-spares
 layout-checks:
 	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	    echo "layout checks: $$failed of $(words $(LAYOUT_CHECKS)) failed"; test $$failed -eq 0
@@ -421,7 +423,7 @@ check-utilization-bad:
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
-              check-utilization-bad check-pins-bad check-scan-enable-bad
+              check-utilization-bad check-pins-bad check-scan-enable-bad check-spares-bad eco-spare-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \
@@ -519,7 +521,7 @@ signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:

@@ -37,11 +37,19 @@ read_sdc $env(SDC_FILE)
 set lead_aim      0.25
 set lead_band     0.02
 set tap_reach     200.0
-set tap_tries     10
+set tap_tries     16
 set tap_fanout    8
 set lead_slew     0.15
-set lead_buffer   sg13g2_buf_2
-set buffer_delay  0.11
+
+# Lead buffer chains and their delay, as estimated for ranking. Three sizes
+# give steps finer than one buffer's delay.
+set lead_chains {
+    {}                        0.00
+    {sg13g2_buf_4}            0.09
+    {sg13g2_buf_2}            0.11
+    {sg13g2_buf_1}            0.13
+    {sg13g2_buf_2 sg13g2_buf_2} 0.22
+}
 
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 set_global_route_adjustments
@@ -130,7 +138,7 @@ proc mean_capture_arrival {macro} {
 # Hangs the clock pin on a tree net, directly or through a chain of lead
 # buffers of its own placed in the channel beside the pin. The lead buffers
 # of an earlier try are removed first.
-proc hang_clock_pin {block clock_pin net buffers} {
+proc hang_clock_pin {block clock_pin net chain} {
     global_route -start_incremental
     set name [string map {\\ "" [ _ ] _ . _} [[$clock_pin getInst] getName]]
     set old [$clock_pin getNet]
@@ -143,20 +151,24 @@ proc hang_clock_pin {block clock_pin net buffers} {
         set old $upper
     }
 
-    set master [[ord::get_db] findMaster $::lead_buffer]
     set macro [$clock_pin getInst]
     lassign [iterm_xy $clock_pin] x y
     set box [$macro getBBox]
     set gap [expr {int(10.5 * [$block getDefUnits])}]
+    set row_height [expr {int(3.78 * [$block getDefUnits])}]
     if {$y < ([$box yMin] + [$box yMax]) / 2} {
-        set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+        set y [expr {[$box yMin] - $gap - $row_height}]
     } else {
         set y [expr {[$box yMax] + $gap}]
     }
-    for {set index 0} {$index < $buffers} {incr index} {
+    set index 0
+    foreach cell $chain {
+        set master [[ord::get_db] findMaster $cell]
         set buffer [odb::dbInst_create $block $master sram_lead_buffer_${name}_$index]
         set lead_net [odb::dbNet_create $block sram_lead_${name}_$index]
-        $buffer setLocation [expr {$x + $index * [$master getWidth]}] $y
+        $buffer setLocation $x $y
+        set x [expr {$x + [$master getWidth]}]
+        incr index
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $lead_net
@@ -167,16 +179,17 @@ proc hang_clock_pin {block clock_pin net buffers} {
     estimate_parasitics -global_routing
 }
 
-# The tap at the top of the pin's chain of lead buffers, and their number.
+# The tap at the top of the pin's chain of lead buffers, and the chain's
+# cells from the tap down.
 proc current_tap {clock_pin} {
     set net [$clock_pin getNet]
-    set buffers 0
+    set chain {}
     while {[string match sram_lead_* [$net getName]]} {
-        set net [[[net_driver $net] getInst] findITerm A]
-        set net [$net getNet]
-        incr buffers
+        set buffer [[net_driver $net] getInst]
+        set chain [linsert $chain 0 [[$buffer getMaster] getName]]
+        set net [[$buffer findITerm A] getNet]
     }
-    return [list $net $buffers]
+    return [list $net $chain]
 }
 
 proc measured_miss {inst clock_pin} {
@@ -186,6 +199,32 @@ proc measured_miss {inst clock_pin} {
         return [list 1e9 $lead]
     }
     return [list [expr {abs($lead - $::lead_aim)}] $lead]
+}
+
+# The cell load or driver of a tree net nearest a point, and its distance
+# in um. An SRAM pin already on the net does not count: the pin of the other
+# macro of a pair lies 60 um away, and counting it left both pins on a net
+# whose driver was 800 um off, whose routed slew then reached 0.33 ns.
+proc tap_distance {net x0 y0 dbu} {
+    set nearest {}
+    set distance 1e30
+    set ends [net_loads $net]
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+        lappend ends $driver
+    }
+    foreach end $ends {
+        if {[[[$end getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [iterm_xy $end] x y
+        set span [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$span < $distance} {
+            set distance $span
+            set nearest $end
+        }
+    }
+    return [list $nearest $distance]
 }
 
 # Tries the taps of one SRAM clock pin and leaves it on the best one
@@ -207,43 +246,39 @@ proc set_sram_lead {block inst} {
         if {[string match sram_lead_* [$net getName]] || [llength $loads] >= $::tap_fanout} {
             continue
         }
-        set nearest {}
-        set distance 1e30
-        foreach load $loads {
-            lassign [iterm_xy $load] x y
-            set span [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$span < $distance} {
-                set distance $span
-                set nearest $load
-            }
-        }
+        lassign [tap_distance $net $pin_x $pin_y $dbu] nearest distance
         if {$nearest eq {} || $distance > $::tap_reach} {
             continue
         }
         set arrival [iterm_arrival $nearest]
-        foreach buffers {0 1 2} {
-            set miss [expr {abs($capture - $arrival - $buffers * $::buffer_delay - $::lead_aim)}]
-            lappend ranked [list $miss $net $buffers]
+        foreach {chain delay} $::lead_chains {
+            set miss [expr {abs($capture - $arrival - $delay - $::lead_aim)}]
+            lappend ranked [list $miss $net $chain]
         }
     }
     set ranked [lsort -real -index 0 $ranked]
 
     # Each try is measured on its own routes, and the pin ends on the best
     # one. A tap that leaves the pin's slew over lead_slew is refused.
+    # A home tap out of reach, as the tree builder can leave one, is left
+    # whatever its lead.
     set best [list [lindex [measured_miss $inst $clock_pin] 0] $home $home_buffers]
+    if {[lindex [tap_distance $home $pin_x $pin_y $dbu] 1] > $::tap_reach} {
+        lset best 0 1e9
+    }
     set tries 0
     foreach candidate [lrange $ranked 0 [expr {$::tap_tries - 1}]] {
         if {[lindex $best 0] <= $::lead_band} {
             break
         }
         lassign $candidate predicted net buffers
-        if {$net eq $home && $buffers == $home_buffers} {
+        if {$net eq $home && $buffers eq $home_buffers} {
             continue
         }
         hang_clock_pin $block $clock_pin $net $buffers
         incr tries
         lassign [measured_miss $inst $clock_pin] miss lead
-        puts [format "cts: %s on %s through %d buffers leads by %.3f ns" $name [$net getName] $buffers $lead]
+        puts [format "cts: %s on %s through {%s} leads by %.3f ns" $name [$net getName] $buffers $lead]
         if {$miss < [lindex $best 0]} {
             set best [list $miss $net $buffers]
         }
@@ -280,17 +315,23 @@ foreach inst $macros {
 
 # The tries move other pins' loads and leave the routes incremental, so the
 # leads are measured again on fresh global routes, and a pin outside
-# lead_aim +- 0.03 ns gets a second round.
+# lead_aim +- 0.03 ns gets another round.
+# Pins of a pair share taps and move each other's leads, so up to three
+# further rounds are made, each on fresh global routes.
 global_route
 estimate_parasitics -global_routing
-set second_round 0
-foreach inst $macros {
-    if {[lindex [measured_miss $inst [$inst findITerm A_CLK]] 0] > 0.03} {
-        dict incr tries $inst [set_sram_lead $block $inst]
-        incr second_round
+for {set round 2} {$round <= 4} {incr round} {
+    set moved 0
+    foreach inst $macros {
+        if {[lindex [measured_miss $inst [$inst findITerm A_CLK]] 0] > 0.03} {
+            dict incr tries $inst [set_sram_lead $block $inst]
+            incr moved
+        }
     }
-}
-if {$second_round} {
+    if {$moved == 0} {
+        break
+    }
+    puts "cts: round $round moved $moved SRAM clock pins"
     global_route
     estimate_parasitics -global_routing
 }
@@ -305,8 +346,8 @@ foreach inst $macros {
     set now [iterm_arrival $clock_pin]
     lassign [current_tap $clock_pin] net buffers
     set tap [$net getName]
-    if {$buffers} {
-        set tap "$tap, $buffers buffers"
+    if {[llength $buffers]} {
+        set tap "$tap, [join $buffers {, }]"
     }
     puts $lead_report [format "%-44s %8d %12.3f %9.3f %9.3f %9.3f %9.3f %6d %s" $name $captures $capture \
         [dict get $tree_arrival $inst] $now [expr {$capture - $now}] \

@@ -34,12 +34,12 @@ set fast_rules [file join $results_dir repair_fast.rules]
 write_repair_rules $slow_rules slow
 write_repair_rules $fast_rules fast
 
-# The tree was balanced to 0.30 ns on estimated wires. On the slow corner's
-# extracted wires its spread grew to 0.42 ns (trial on run 18's tree), which
-# with the derates broke the core skew of 0.6 ns, so it is evened out again
-# on the routed wires before the data paths are repaired.
+# The routed tree is kept as built. Evening it out again on the routed wires
+# (runs 18 to 20) moved the SRAM clock pins' upstream nets too, and on run
+# 21's tree took three leads to 0.31 and 0.37 ns, outside their window. Left
+# alone, the tree spreads 0.37 ns at the slow corner, within the core skew
+# of 0.6 ns with the derates (runs/closure.rst).
 set_extraction_rules_file $slow_rules
-run_hook routed_clock_repair $slow_rules 0.25
 
 set setup_margin 0.12
 set hold_margin  0.06

@@ -65,13 +65,6 @@ proc hook_routed_repair {rules setup_margin limit_margin} {
     return 1
 }
 
-# The clock tree evened out on extracted wires, rerouted and extracted again
-# after each round.
-proc hook_routed_clock_repair {rules max_skew} {
-    repair_clock_tree -max_skew $max_skew -extract_args "-ext_model_file $rules"
-    return 1
-}
-
 # Hold repair alone, on wires extracted with the fast corner's rules.
 proc hook_routed_hold_repair {rules hold_margin} {
     repair_routed_timing -extract_args "-ext_model_file $rules" -skip_design \

@@ -14,6 +14,10 @@ from pathlib import Path
 SCRIPT = Path(__file__).with_name("scan_enable_pins.tcl")
 INFINITE = 1e20
 
+# An unused spare flop has its scan enable on its cluster's tie, low.
+SPARE_PIN = re.compile(r"spare_c\d+_sdfr_\d+/SCE$")
+SPARE_TIE = re.compile(r"spare_c\d+_tie_\d+_lo$")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--top", default="fescue_dfm")
@@ -41,9 +45,12 @@ def corner_slacks(libraries, spef, work, corner):
     pins = {}
     for line in out.read_text().splitlines()[1:]:
         fields = line.split("\t")
-        if len(fields) != 4:
+        if len(fields) != 5:
             sys.exit(f"scan_enable: unparsed line in {out}: {line}")
-        pin, master, slack_max, slack_min = fields
+        pin, master, net, slack_max, slack_min = fields
+        if SPARE_PIN.match(pin) and SPARE_TIE.match(net):
+            spares.add(pin)
+            continue
         try:
             pins[pin] = (master, float(slack_max), float(slack_min))
         except ValueError:
@@ -58,6 +65,7 @@ def kind(master):
     return "clock gate" if "lgcp" in master else "flip-flop"
 
 
+spares = set()
 with tempfile.TemporaryDirectory() as work:
     slow = corner_slacks(arguments.slow_libs, arguments.slow_spef, work, "slow")
     fast = corner_slacks(arguments.fast_libs, arguments.fast_spef, work, "fast")
@@ -107,6 +115,7 @@ lines = [
 ]
 for name, count, timed, setup, setup_pin, hold, hold_pin in rows:
     lines.append(f"{name:<11} {count:>6}  {timed:>6}  {cell(setup):>13}  {cell(hold):>12}  {setup_pin}")
+lines.append(f"unused spare flip-flops left out, scan enable tied low: {len(spares)}")
 lines.append("")
 lines.append("verdict: " + ("pass" if not misses else "fail"))
 lines.extend("miss: " + miss for miss in misses)

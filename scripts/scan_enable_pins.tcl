@@ -11,10 +11,12 @@ source [file join [file dirname [info script]] timer_session.tcl]
 # A pin that no constrained path reaches reads an infinite slack, which the
 # report counts as untimed.
 set out [open $env(OUT) w]
-puts $out "pin\tmaster\tslack_max_ns\tslack_min_ns"
+puts $out "pin\tmaster\tnet\tslack_max_ns\tslack_min_ns"
 foreach pin [get_pins -hierarchical */SCE] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    puts $out "[get_full_name $pin]\t$master\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+    set net [get_nets -quiet -of_objects $pin]
+    set net_name [expr {[llength $net] ? [get_full_name $net] : "-"}]
+    puts $out "[get_full_name $pin]\t$master\t$net_name\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
 }
 close $out
 

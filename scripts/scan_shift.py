@@ -155,6 +155,23 @@ def clock_root(net, instances, drivers, roots):
     return None, gated
 
 
+SPARE_FLOP = re.compile(r"spare_c\d+_sdfr_\d+$")
+SPARE_TIE = re.compile(r"spare_c\d+_tie_\d+$")
+
+
+def unused_spare(name, instances, drivers):
+    cell, kind, connections = instances[name]
+    if kind != "scan_flop" or not SPARE_FLOP.match(name):
+        return False
+    for pin, net in connections.items():
+        if pin in ("Q", "Q_N"):
+            return False
+        sources = drivers.get(net, [])
+        if len(sources) != 1 or not SPARE_TIE.match(sources[0][0]):
+            return False
+    return True
+
+
 def trace_chains(netlist, liberty, chain_count, clock_ports):
     cells = read_liberty(liberty)
     instances, drivers = read_netlist(netlist, cells)
@@ -209,14 +226,21 @@ def trace_chains(netlist, liberty, chain_count, clock_ports):
         if clocks and clocks != {expected}:
             faults.append(f"chain {index}: clocks {sorted(str(clock) for clock in clocks)}, expected {expected}")
 
-    scan_flops = [name for name, (cell, kind, connections) in instances.items() if kind == "scan_flop"]
+    # A spare flop that no change has taken stays off the chains, held in
+    # reset by its ties. One that has any pin off its ties must be on a chain.
+    spares = {name for name in instances if unused_spare(name, instances, drivers)}
+    scan_flops = [name for name, (cell, kind, connections) in instances.items()
+                  if kind == "scan_flop" and name not in spares]
     plain_flops = [name for name, (cell, kind, connections) in instances.items() if kind == "flop"]
     off_chain = sorted(set(scan_flops) - on_chain)
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops without scan, first {sorted(plain_flops)[0]}")
-    return chains, faults, len(scan_flops)
+    spares_on_chain = sorted(spares & on_chain)
+    if spares_on_chain:
+        faults.append(f"{len(spares_on_chain)} unused spare flops on a chain, first {spares_on_chain[0]}")
+    return chains, faults, len(scan_flops), len(spares)
 
 
 # ------------------------------------------------------------------------------
@@ -235,8 +259,8 @@ def write_order(chains, path):
 
 
 def trace_command(arguments):
-    chains, faults, scan_flop_count = trace_chains(arguments.netlist, arguments.liberty, arguments.chains,
-                                                   arguments.clocks)
+    chains, faults, scan_flop_count, spare_count = trace_chains(arguments.netlist, arguments.liberty,
+                                                                arguments.chains, arguments.clocks)
 
     section("Chains traced from scan_out back to scan_in")
     print(f"{'chain':>5} {'flops':>6} {'gated':>6} {'from':>8} {'clock':<8} first flop")
@@ -244,7 +268,8 @@ def trace_command(arguments):
         source = "-" if chain["source"] is None else f"in[{chain['source']}]"
         first = chain["flops"][0] if chain["flops"] else "-"
         print(f"{chain['index']:>5} {chain['length']:>6} {chain['gated']:>6} {source:>8} {','.join(chain['clocks']):<8} {first}")
-    print(f"scan flops in the netlist: {scan_flop_count}, on chains: {sum(chain['length'] for chain in chains)}")
+    print(f"scan flops in the netlist: {scan_flop_count}, on chains: {sum(chain['length'] for chain in chains)}, "
+          f"unused spares left out: {spare_count}")
 
     if arguments.plusargs:
         lengths = [chain["length"] for chain in chains]

@@ -220,3 +220,7 @@ committed = "handoff/fescue_dfm_capture.sdc"
 [[rebuilt]]
 built     = "$build/views/fescue_dfm_pins.csv"
 committed = "handoff/fescue_dfm_pins.csv"
+
+[[rebuilt]]
+built     = "$build/views/fescue_dfm_spares.csv"
+committed = "handoff/fescue_dfm_spares.csv"

@@ -11,7 +11,7 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_shift import read_liberty, read_netlist  # noqa: E402
+from scan_shift import read_liberty, read_netlist, unused_spare  # noqa: E402
 
 CHAINS = 16
 REFERENCE_FLOP = "sg13g2_dfrbpq_1"
@@ -82,14 +82,20 @@ def read_order(path):
 # Netlists
 # ------------------------------------------------------------------------------
 
+spares = set()
+
+
 def netlist_parts(path, cells):
     if not Path(path).is_file():
         raise InputError(f"missing netlist {path}")
-    instances, _ = read_netlist(path, cells)
+    instances, drivers = read_netlist(path, cells)
     flops = {}
     macros = {}
     for name, (cell, kind, connections) in instances.items():
-        if kind in ("flop", "scan_flop"):
+        # Unused spares are held in reset off the chains.
+        if unused_spare(name, instances, drivers):
+            spares.add(plain(name))
+        elif kind in ("flop", "scan_flop"):
             flops[plain(name)] = cell
         elif cell.startswith(SRAM_PREFIX):
             macros[plain(name)] = cell
@@ -337,7 +343,7 @@ def prepare(arguments):
     for fault in faults:
         print(f"scan_capture: {fault}")
     print(f"scan_capture: {len(ordered)} flops on {CHAINS} chains, {len(reference_flops)} registers in the reference, "
-          f"{len(final_macros)} SRAM macros, {len(faults)} name faults")
+          f"{len(final_macros)} SRAM macros, {len(spares)} unused spare flops left out, {len(faults)} name faults")
     if faults:
         return 1
 

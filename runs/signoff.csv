@@ -14,3 +14,18 @@ fescue_dfm,setup_slack_ns,0.362153
 fescue_dfm,synth_cells,105641
 fescue_dfm,timed_endpoints,123703
 fescue_dfm,wire_length_um,7.57682e+06
+fescue_dfm-deck,bench_cycles,149550
+fescue_dfm-deck,bench_pixels_per_cycle,2
+fescue_dfm-deck,cell_area_um2,2.16795e+06
+fescue_dfm-deck,core_area_um2,5.49279e+06
+fescue_dfm-deck,die_area_um2,5.61178e+06
+fescue_dfm-deck,excepted_endpoints,20346
+fescue_dfm-deck,exceptions,21
+fescue_dfm-deck,hold_slack_ns,0.055726
+fescue_dfm-deck,max_delays_ns,7.843
+fescue_dfm-deck,period_ns,7.843
+fescue_dfm-deck,power_mw,223.692
+fescue_dfm-deck,setup_slack_ns,0.487318
+fescue_dfm-deck,synth_cells,105641
+fescue_dfm-deck,timed_endpoints,123703
+fescue_dfm-deck,wire_length_um,7.48447e+06

@@ -406,16 +406,16 @@ test that shows its state.
      - The kit's extra DRC rules (latch-up, device and well rules) had no
        verdict on any layout of the block.
      - high
-     - Open, listed as a ``tool:`` item. The whole deck ran on run 20's
-       layout, and seven of its nine parts ended with no marker. The
-       latch-up part and the 179 device and well rules grow faster than
-       the square of the row length, because each row pair's substrate tie
-       is one polygon 4.7 mm long, and would take 5.3 to 9 and 6 to 11
-       hours. ``make drc-windows`` runs those two parts over overlapping
-       windows and stands in. It found no
-       marker on run 20's GDS.
-     - ``runs/drc_deck.rst``, ``signoff/pending``, ``make drc-windows``,
-       ``make drc-windows-bad`` (planted ``LU.c`` and ``NW.a``)
+     - Open at release 1.0.1, listed as a ``tool:`` item. The whole deck
+       ran on run 20's layout, and seven of its nine parts ended with no
+       marker. The latch-up part and the 179 device and well rules grow
+       faster than the square of the row length, because each row pair's
+       substrate tie is one polygon 4.7 mm long, and would take 5.3 to 9
+       and 6 to 11 hours. ``make drc-windows`` ran those two parts over
+       overlapping windows and stood in, with no marker on run 20's GDS.
+       Closed at release 1.1 by E1 (section 8), and the windowed check
+       was removed.
+     - ``runs/drc_deck.rst``, E1
    * - D2
      - Scan capture, the cycle with ``scan_en`` low and ``test_mode`` high,
        had never been timed or simulated.
@@ -427,3 +427,45 @@ test that shows its state.
      - Sign-off ``slack`` and ``constrained`` in the capture mode,
        ``make check-scan-enable``, ``make scan-capture`` and
        ``make scan-capture-bad``, ``runs/capture.rst``
+
+8 Release 1.1 review
+====================
+
+The findings below concern the base layout on which later metal-only
+changes are made. Each entry gives the run or check that shows its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - E1
+     - Each row pair's substrate tie, ``NWell`` and ``pSD`` were single
+       polygons up to 4,718 um long, so the kit's latch-up part and its
+       179 device and well rules ran for 5 to 11 hours, and the chip's own
+       run of the whole deck would be as slow over the block.
+     - high
+     - Fixed. Every row is cut into segments of at most 286.56 um with a
+       gap of three sites that holds no cell or filler (specification,
+       section 10.1). The command's run of the whole deck on run 21 took
+       1,878 s for the latch-up part and 2,917 s for the device and well
+       rules, with no marker in any part.
+     - ``reports/row_segments.rpt``, ``runs/drc_deck.rst``, the whole-deck
+       run of ``signoff/fescue_dfm_deck.toml`` on run 21
+   * - E2
+     - The base layout had no spare cells, so any functional change needed
+       new base layers.
+     - high
+     - Fixed, with one listed miss. 126 clusters of ten spares and their
+       ties are placed before the clock tree and fixed (specification,
+       section 10.5), handed off in a table, and taken by name in a
+       metal-only change stage. One repair buffer lies 200.8 to 205.0 um
+       from the nearest spare of five kinds, against 200 um
+       (``signoff/pending``).
+     - ``make check-spares`` and ``make check-spares-bad``,
+       ``make eco-spare-test`` and ``make eco-spare-bad``,
+       ``handoff/fescue_dfm_spares.csv``

@@ -13,7 +13,73 @@ a release of over 10,000 cells does. The whole deck is run on its own with
 block file and differs only in ``[decks]`` and its patience. The density
 rules are left out, since metal fill is the chip's.
 
-1 Run 20's layout
+1 Run 21's layout, rows in segments
+===================================
+
+Run 21 cuts every cell row into segments of at most 286.56 um with a gap of
+three sites (specification, section 10.1), so that no tie, ``NWell``, ``pSD``
+or ``Activ`` polygon of the rows is longer than that.
+
+1.1 Placed layout
+-----------------
+
+Before routing, the placed database was filled with the flow's filler cells,
+streamed to GDS with the SRAM macros as black boxes as in section 4, and the
+two slow parts were timed on the whole block with KLayout 0.30.8 in batch
+mode, flat and on one thread, with the same cut-down decks as section 3. The
+prediction sums the full-height windows of section 3: 16.4 windows of 288 um,
+each costing the 300 um window's time scaled as L^1.65 (latch-up) and
+L^1.61 (device and well rules). The times are given in the following table.
+
+====================== ============== ============== ======== ==============
+Part                   Predicted (s)  Measured (s)   Markers  Peak memory
+====================== ============== ============== ======== ==============
+``LU.c``, ``LU.c1``    1,520          1,929          0        4.8 GB
+179 device and well    2,390          3,092          0        8.6 GB
+====================== ============== ============== ======== ==============
+
+Both parts took about 30% longer than predicted and ended well within an
+hour, against over 5 h 26 min on run 20's layout. The windows of section 3
+held partial ties at both ends, so a layout cut into segments costs a
+little more per segment than a window of the same width. Routing went
+ahead on that result.
+
+1.2 Whole deck in the command
+-----------------------------
+
+The whole-deck configuration ran whole on run 21's final layout (GDS
+``e290c392``) with::
+
+  signoff run signoff/fescue_dfm_deck.toml --record \
+      -D build=BUILD/fescue_dfm --out OUT
+
+It started at 19:54 on the checker's clock and ended SIGNOFF PASS at 21:20,
+with 30 checks passed and frozen, levels, faults and record not applicable
+(the record was written). The command ran at most four parts of the deck
+at a time. The parts are given in the following table.
+
+============ ================================ ========== ======== ================
+Part         Rules                            Time (s)   Markers  Run 20 (s)
+============ ================================ ========== ======== ================
+front        main rules, front end, tiled     776        0        719
+back         main rules, back end, tiled      761        0        725
+wells        main rules, wells, tiled         910        0        794
+extra1       ``LU.a``                         1,064      0        897
+extra2       ``LU.d``                         1,666      0        1,512
+extra3       ``LU.d1``                        1,733      0        1,686
+extra5       93 metal, fill and slit rules    960        0        957
+extra4       ``LU.c``, ``LU.c1``              1,878      0        over 19,581
+extra0       179 rules (``NW``, ``pSD``,      2,917      0        over 19,581
+             ``Act``, ``CntB`` and others)
+============ ================================ ========== ======== ================
+
+The two parts that had not ended on run 20 now take 31 and 49 minutes, a
+tenth or less of their earlier time. The other parts took 0 to 18% longer,
+since they ran four at a time beside the rest of the sign-off run. The
+drc check took 5,179 s in all, because ``extra3`` waited for a free slot until
+20:51. The item ``fescue_dfm-deck:drc`` was removed from ``signoff/pending``.
+
+2 Run 20's layout
 =================
 
 The whole deck was started on the release layout (run 20, GDS ``144697ff``)
@@ -48,7 +114,7 @@ written, 5 h 26 min after they started. The check gives no verdict until
 every part has ended, so the deck has no verdict on this layout. The run
 was left going, and ends with the session that holds it.
 
-2 Cause of the time
+3 Cause of the time
 ===================
 
 The two slow parts were timed with KLayout 0.30.8 in batch mode, flat and
@@ -102,13 +168,19 @@ so these sums are low. Extrapolating the full-height windows instead gives
 columns shorten. The two methods differ by about two, so the estimate is
 5.3 to 9 hours for the latch-up part and 6 to 11 hours for the device
 part, with low to moderate confidence. On run 20's layout both were still
-running after 5 h 26 min (section 1). The item stands in
+running after 5 h 26 min (section 2). The item stands in
 ``signoff/pending`` with a reason that starts with ``tool:``.
 
-3 The standing-in check
+4 The standing-in check
 =======================
 
-``make drc-windows`` runs the same two parts of the kit's deck, built at run
+This check stood in for the two slow parts at release 1.0.1. Since release
+1.1 the command's own run of the whole deck ends on the block (section 1),
+so the windowed run stands in for nothing. It was removed then, because it
+was never proven equal to the deck and a second, weaker answer on the same
+rules would only invite doubt. Its files remain at commit ``529a9a2``.
+
+``make drc-windows`` ran the same two parts of the kit's deck, built at run
 time from the deck where the PDK installs it, over full-height windows of
 the GDS in parallel. Each window has a core about 300 um wide and a border
 of 150 um. The border is set by ``Pad.a1``, which opens ``Passiv`` by 75 um,
@@ -151,7 +223,7 @@ exactly those two rules, 2 markers in 10 windows in 0.4 minutes, and the
 target passed only because of that refusal. The same cut without the
 planted shapes gives no marker.
 
-4 Run 18's layout
+5 Run 18's layout
 =================
 
 The whole deck ran once before, on run 18's layout (GDS ``8806ae8b``), with

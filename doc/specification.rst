@@ -613,6 +613,40 @@ buffers                   of about 160 um along the north edge
 The macro sizes are 784.48 x 191.34 um (512x64) and 784.48 x 64.36 um (64x64).
 The macro area is 9 x 0.1501 + 2 x 0.0505 = 1.452 mm2.
 
+Every cell row is cut into segments after the power grid is built. Within a
+row pair, the filler cells' N+ ``Activ`` abuts the substrate tie under the
+VSS rail, so an uncut row pair carries one tie polygon, and one ``NWell``,
+``pSD`` and ``NWell`` tie polygon, as long as the row. The kit's latch-up rule
+``LU.c`` and its device rules test every piece of ``Activ`` against such a
+polygon, and their run time grows with the square of its length or more
+(``runs/drc_deck.rst``). The gap between segments holds no cell and no
+filler, and the Metal1 rails run through it. Its width is set by ``NW.b``
+(0.62 um of ``NWell`` space), because the cells' ``NWell`` extends 0.24 um past
+their edges. Two sites would leave 0.48 um of space and three sites leave
+0.96 um. ``pSD`` (0.07 um past the edges, ``pSD.b`` 0.31 um) and ``Activ`` (to
+the edges, ``Act.b`` 0.21 um) need less. Each cut lies midway between two
+TopMetal1 straps, away from their via stacks, and a row keeps no cut within
+20 um of its ends, so that no short piece is left against a macro's keep-out.
+The segments are given in the following table.
+
+=========================================== ======================
+Quantity                                    Value
+=========================================== ======================
+Cut pitch, from the core's west edge        288 um, 8 strap pitches
+Longest segment                             286.56 um
+Gap                                         1.44 um, 3 sites
+Cut positions                               16
+Cuts made in rows                           3,384
+Row segments                                4,240
+Area of the gaps                            18,420 um2, 0.34% of the core
+=========================================== ======================
+
+The pitch was taken from the cost per tie measured on run 20's layout.
+Full-height windows of the block 300 um wide took 99 s for ``LU.c`` with
+``LU.c1`` and 156 s for the 179 device and well rules, so 16 segments of
+288 um predict about 25 and 40 minutes. The placed and filled run 21 took 32
+and 52 minutes (``runs/drc_deck.rst``, section 1).
+
 10.2 Power
 ----------
 
@@ -657,10 +691,14 @@ every 18 um.
 The clock tree balances the ``clk`` flip-flops within the core skew of
 0.6 ns. Each SRAM clock pin is then moved to lead the mean arrival of its
 read capture registers by 0.25 ns, the middle of the 0.2 to 0.3 ns window of
-section 6.2. The pin is tried on the nearby nets of the ungated tree that
-drive fewer than eight loads, directly or through one or two buffers of its
-own (``sg13g2_buf_2``, about 0.11 ns each), and keeps the tap whose lead
-comes nearest 0.25 ns. The leads are estimated on global routes priced by
+section 6.2. The pin is tried on the ungated tree's nets that drive fewer
+than eight loads and whose driver or a cell load lies within 200 um, directly
+or through a chain of its own (one ``sg13g2_buf_4``, ``sg13g2_buf_2`` or
+``sg13g2_buf_1``, or two ``sg13g2_buf_2``), and keeps the tap whose lead comes
+nearest 0.25 ns with a slew under 0.15 ns. A tap that the tree builder left
+out of reach is always replaced. The pins of a macro pair share taps, so up
+to three further rounds run on fresh global routes. The leads are estimated
+on global routes priced by
 the extraction rules. The placement estimate was up to 0.3 ns off the routed
 layout on the long trunks of the tree, and global routes priced by the
 platform's layer values up to 0.2 ns. The lead is measured on the routed
@@ -687,10 +725,82 @@ on the worst endpoints (run 20).
 The routed repair aims at +0.12 ns of setup and +0.06 ns of hold. That is the
 +0.10 ns setup margin and the +0.05 ns hold margin kept for the chip, and
 20 ps and 10 ps for the repair's own extraction, which reads 3.5% more
-capacitance than sign-off's and is scaled down by that much. Before the data
-paths are repaired, the routed clock tree is evened out on extracted wires
-to a skew of 0.25 ns, because the tree built on estimated wires spread to
-0.42 ns at the slow corner's RC.
+capacitance than sign-off's and is scaled down by that much. The routed
+clock tree is kept as built. Runs 18 to 20 evened it out again on extracted
+wires to 0.25 ns, because run 18's tree spread to 0.42 ns at the slow
+corner's RC. On run 21 that step also moved the nets upstream of the SRAM
+clock pins and took three leads to 0.31 and 0.37 ns, out of their window.
+Without it, run 21's tree spreads 0.372 ns, for a core skew of 0.582 ns with
+the derates.
+
+10.5 Spare cells
+----------------
+
+Spare cells are placed for metal-only changes. They sit in clusters, and
+every cluster holds the same mix, given in the following table.
+
+================== ======== ======================================
+Cell               Number   Use
+================== ======== ======================================
+``sg13g2_inv_2``   2        inverter
+``sg13g2_buf_2``   1        buffer
+``sg13g2_nand2_1`` 1        NAND2
+``sg13g2_nor2_1``  1        NOR2
+``sg13g2_a21oi_1`` 1        AND-OR, inverted
+``sg13g2_o21ai_1`` 1        OR-AND, inverted
+``sg13g2_xor2_1``  1        XOR2
+``sg13g2_mux2_1``  1        MUX2
+``sg13g2_sdfrbpq_1`` 1      scan flip-flop with reset
+``sg13g2_tielo``   3        ties of the cluster's 23 inputs
+================== ======== ======================================
+
+Instances are named ``spare_cNNN_KIND_I`` (for example ``spare_c010_nand2_0``)
+and their ties ``spare_cNNN_tie_I`` on the nets ``spare_cNNN_tie_I_lo``. Every
+input is tied low, at most eight inputs to a tie, and every output is left
+open. The flip-flop's ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are all
+low, so it is held in reset with its clock stopped. It is on no clock tree
+and no scan chain.
+
+The clusters are planned after global placement, from the placed logic and
+from every row, so that logic added later by repair, the clock tree and hold
+repair is covered too. They start on a hexagonal lattice whose circles of
+175 um cover the core, one for each lattice point that serves a row, moved
+onto the logic where a point falls on a macro. Clusters are then added by
+splitting the one that serves the most logic cells, until the spares are
+1.08% of the placed cells. Repair, the tree and hold buffers add about 8%
+more, so the spares end near 1% of the final cells. The clusters are placed
+and legalized before the clock tree and fixed. The planning radius leaves
+25 um for a cluster's own width and for legalization within the limit of
+200 um from every logic cell to a spare of each kind.
+
+A change that takes a spare disconnects each input that it uses from the
+tie and connects it to its new net, and connects the output to a new net or
+to one without a driver. A spare flip-flop that is taken has its ``CLK``
+connected to a leaf net of the ``clk`` or ``pclk`` tree within reach, whose
+buffer then drives one more load, and its ``RESET_B`` to the reset net of
+that domain. It joins a scan chain between two neighbouring flip-flops of
+the same clock: the ``SCD`` of the one after it moves to its ``Q``, and its
+``SCD`` takes the ``Q`` of the one before. Its ``SCE`` moves to the buffered
+``scan_en`` net of those flip-flops. The chain then grows by one, and the
+scan checks of section 9 require every spare with any pin off its tie to be
+on a chain. The checks treat unused spares as given in the following table.
+
+=================================== =====================================================
+Check                               Unused spares
+=================================== =====================================================
+Sign-off structure                  Outputs have no net, so no constant output is seen,
+                                    and no ``[[allow]]`` entry is needed (run 21).
+Sign-off equivalence and RTL        The spare flip-flops drive nothing, so they are in no
+                                    compare point's cone (run 21).
+Sign-off crossings and timing       Clocks are tied low, so the flip-flops are in no
+                                    domain and start or end no path.
+Sign-off power                      Their leakage is counted, and they do not switch.
+Scan shift and capture tests        Spare flip-flops whose every input is on a spare tie
+                                    are left off the chains and the compare, and counted.
+``scan_en`` timing                  Their tied ``SCE`` pins are left out, and counted.
+Project's equivalence               The layout netlist's spares drive nothing and are not
+                                    compared.
+=================================== =====================================================
 
 11 Units
 ========

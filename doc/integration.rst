@@ -17,10 +17,12 @@ asynchronous to ``clk``). The block is a 4:1 rectangle placed in the channel
 between the ISP back end to the north and the statistics DMA to the south.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
-The layout passed a whole sign-off run on run 20's layout (SIGNOFF PASS at
-commit ``ea10279``), and again with the scan capture mode added (commit
-``5cba16c``). Each measured figure below stands in one table, beside
-the run that made it. Functions, registers and resets are those of the
+Release 1.1's layout is run 21's, with its rows in segments and spare
+cells for metal-only changes (section 10). It passed a whole sign-off run
+with the kit's whole DRC deck (SIGNOFF PASS, ``signoff/fescue_dfm_deck.toml``)
+and the release's own sign-off runs (README, section 2). The outline, pins
+and pin order are those of run 20, which was frozen. Each measured figure
+below stands in one table, beside the run that made it. Functions, registers and resets are those of the
 specification and of the interface document.
 
 2 Hand-off views
@@ -39,6 +41,7 @@ Constraints, func    ``fescue_dfm_func.sdc``    all corners                     
 Constraints, shift   ``fescue_dfm_shift.sdc``   all corners                         yes
 Constraints, capture ``fescue_dfm_capture.sdc`` all corners                         yes
 Pin table            ``fescue_dfm_pins.csv``    none                                yes
+Spare cells          ``fescue_dfm_spares.csv``  none                                yes
 Netlist              ``fescue_dfm.v``           none                                checksum
 Layout               ``fescue_dfm.gds``         none                                checksum
 ==================== ========================== =================================== ============
@@ -162,12 +165,12 @@ furthest from the mean. Shift mode has the same arrivals.
 Clock Corner                 Mean (ns) Earliest     Latest       Port register  Run
                                        (ns)         (ns)         from mean (ns)
 ===== ====================== ========= ============ ============ ============== ========
-clk   slow, 1.08 V, 125 C    2.349     2.363        2.641        0.147          run 20
-clk   typical, 1.20 V, 25 C  1.466     not measured not measured 0.100          run 20
-clk   fast, 1.32 V, -40 C    0.965     0.939        1.104        0.082          run 20
-pclk  slow, 1.08 V, 125 C    0.973     not measured not measured 0.040          run 20
-pclk  typical, 1.20 V, 25 C  0.621     not measured not measured 0.024          run 20
-pclk  fast, 1.32 V, -40 C    0.427     not measured not measured 0.015          run 20
+clk   slow, 1.08 V, 125 C    2.198     2.203        2.575        0.163          run 21
+clk   typical, 1.20 V, 25 C  1.412     not measured not measured 0.100          run 21
+clk   fast, 1.32 V, -40 C    0.964     0.959        1.105        0.053          run 21
+pclk  slow, 1.08 V, 125 C    1.003     not measured not measured 0.015          run 21
+pclk  typical, 1.20 V, 25 C  0.648     not measured not measured 0.011          run 21
+pclk  fast, 1.32 V, -40 C    0.444     not measured not measured 0.009          run 21
 ===== ====================== ========= ============ ============ ============== ========
 
 Each SRAM clock pin leads the mean arrival of its read capture registers by
@@ -291,17 +294,17 @@ cell delays, so glitch power is left out.
 =================================== ============ ========================== ==========================
 Figure                              Value        Conditions                 Run
 =================================== ============ ========================== ==========================
-Total power                         220.4 mW     typical, workload          run 20, sign-off
-Internal power                      171.4 mW     typical, workload          run 20, sign-off
-Switching power                     48.9 mW      typical, workload          run 20, sign-off
-Leakage power                       0.03 mW      typical, workload          run 20, sign-off
-Clock network                       36.0 mW      typical, workload          run 20, sign-off
-Sequential cells                    113.4 mW     typical, workload          run 20, sign-off
-Combinational cells                 32.7 mW      typical, workload          run 20, sign-off
-SRAM macros                         38.3 mW      typical, workload          run 20, sign-off
-Workload length                     1.173 ms     typical, workload          run 20, sign-off
-Workload energy                     258.5 uJ     typical, workload          run 20, sign-off
-Total power                         524 mW       slow, default activity     run 20, flow grid analysis
+Total power                         223.7 mW     typical, workload          run 21, sign-off
+Internal power                      174.7 mW     typical, workload          run 21, sign-off
+Switching power                     49.0 mW      typical, workload          run 21, sign-off
+Leakage power                       0.03 mW      typical, workload          run 21, sign-off
+Clock network                       39.8 mW      typical, workload          run 21, sign-off
+Sequential cells                    113.3 mW     typical, workload          run 21, sign-off
+Combinational cells                 32.2 mW      typical, workload          run 21, sign-off
+SRAM macros                         38.3 mW      typical, workload          run 21, sign-off
+Workload length                     1.173 ms     typical, workload          run 21, sign-off
+Workload energy                     262.4 uJ     typical, workload          run 21, sign-off
+Total power                         589 mW       slow, default activity     run 21, flow grid analysis
 =================================== ============ ========================== ==========================
 
 The static drop and the current density are given in the following table.
@@ -314,12 +317,12 @@ density against the limits of the kit's LEF.
 =========================================== ===================== ==========================
 Figure                                      Value                 Run
 =========================================== ===================== ==========================
-Static drop on VDD, typical, workload       0.039% (0.464 mV)     run 20, sign-off
-Static drop on VSS, typical, workload       0.049% (0.584 mV)     run 20, sign-off
-Static drop on VDD, slow, default activity  1.94% (21.0 mV)       run 20, flow
-Static drop on VSS, slow, default activity  1.94% (21.0 mV)       run 20, flow
-Worst current density, Metal5               47.2% of limit        run 20, flow
-Worst current density, Via1                 29.2% of limit        run 20, flow
+Static drop on VDD, typical, workload       0.037% (0.447 mV)     run 21, sign-off
+Static drop on VSS, typical, workload       0.041% (0.492 mV)     run 21, sign-off
+Static drop on VDD, slow, default activity  1.97% (21.3 mV)       run 21, flow
+Static drop on VSS, slow, default activity  1.78% (19.2 mV)       run 21, flow
+Worst current density, Metal5               48.2% of limit        run 21, flow
+Worst current density, Via1                 29.1% of limit        run 21, flow
 =========================================== ===================== ==========================
 
 Both analyses assume a supply on each strap along its whole length. The
@@ -342,22 +345,22 @@ the following table.
 ===== ===== ========== ========== ========
 Chain Clock Flip-flops Flush test Run
 ===== ===== ========== ========== ========
-0     clk   1083       pass       run 20
-1     clk   1082       pass       run 20
-2     clk   1082       pass       run 20
-3     clk   1083       pass       run 20
-4     clk   1082       pass       run 20
-5     clk   1082       pass       run 20
-6     clk   1083       pass       run 20
-7     clk   1082       pass       run 20
-8     clk   1082       pass       run 20
-9     clk   1083       pass       run 20
-10    clk   1082       pass       run 20
-11    clk   1082       pass       run 20
-12    clk   1083       pass       run 20
-13    clk   1082       pass       run 20
-14    clk   1082       pass       run 20
-15    pclk  733        pass       run 20
+0     clk   1083       pass       run 21
+1     clk   1082       pass       run 21
+2     clk   1082       pass       run 21
+3     clk   1083       pass       run 21
+4     clk   1082       pass       run 21
+5     clk   1082       pass       run 21
+6     clk   1083       pass       run 21
+7     clk   1082       pass       run 21
+8     clk   1082       pass       run 21
+9     clk   1083       pass       run 21
+10    clk   1082       pass       run 21
+11    clk   1082       pass       run 21
+12    clk   1083       pass       run 21
+13    clk   1082       pass       run 21
+14    clk   1082       pass       run 21
+15    pclk  733        pass       run 21
 ===== ===== ========== ========== ========
 
 ``test_mode`` bypasses both reset synchronizers and holds all SRAM enables
@@ -391,17 +394,17 @@ domains (synchronizer first stages, held configuration and baseline data)
 missing hold by up to 0.97 ns at the fast corner. Any skew between the two clocks at the pins during test comes off
 the setup slack of these paths, which is above 22 ns.
 
-The capture mode's timing on run 20's layout is given in the following
+The capture mode's timing on run 21's layout is given in the following
 table.
 
 ==================================== ============= ============= ========
 Item                                 Slow corner   Fast corner   Run
 ==================================== ============= ============= ========
-Setup slack                          +22.02 ns     +28.14 ns     run 20
-Hold slack                           +0.203 ns     +0.042 ns     run 20
-Recovery slack (resets from pins)    +24.17 ns     +28.81 ns     run 20
-Removal slack (resets from pins)     +0.284 ns     +0.097 ns     run 20
-``scan_en`` to 16,977 scan-enable    +22.00 ns     +0.042 ns     run 20
+Setup slack                          +22.31 ns     +28.14 ns     run 21
+Hold slack                           +0.250 ns     +0.056 ns     run 21
+Recovery slack (resets from pins)    +24.25 ns     +28.75 ns     run 21
+Removal slack (resets from pins)     +0.327 ns     +0.095 ns     run 21
+``scan_en`` to 16,977 scan-enable    +22.33 ns     +0.055 ns     run 21
 pins, setup and hold
 ==================================== ============= ============= ========
 
@@ -409,14 +412,69 @@ The gate-level capture test of the final netlist loads a pattern into all
 16 chains, gives one capture pulse with ``scan_en`` low, unloads the chains
 and compares every flip-flop with the synthesized netlist, whose registers
 are set to the same values by name and clocked once. The SRAM read data are
-set to the same random words in both simulations. On run 20's netlist it
+set to the same random words in both simulations. On run 21's netlist it
 compared all 16,968 flip-flops after each of ten captures, four random
-patterns and the all-ones pattern on each clock, with no mismatch.
+patterns and the all-ones pattern on each clock, with no mismatch. The
+126 unused spare flip-flops are on no chain and are left out.
 
 The baseline store keeps its contents through a scan test, because its
 enable stays low while ``test_mode`` is high.
 
-10 Left to the chip and not checked
+10 Spare cells and metal-only changes
+=====================================
+
+The layout carries 126 clusters of spare cells, 1,260 spares and 378 tie
+cells, so that a later functional change can be made in the metal layers
+alone (specification, section 10.5). Every logic cell but one has a spare of
+each kind within 200 um. The repair buffer ``rebuffer1459`` in the line-buffer
+zone lies 200.8 to 205.0 um from the nearest inverter, NAND2, NOR2, AOI21
+and OAI21 (``make check-spares``, run 21). The clusters per zone are given in
+the following table.
+
+========== ============== ========== ========== ============
+Zone       x (um)         Clusters   Spares     Logic cells
+========== ============== ========== ========== ============
+Tile       0 to 850       20         200        24,449
+Consumers  850 to 2730    61         610        82,828
+Line       2730 to 4738   45         450        19,553
+========== ============== ========== ========== ============
+
+The hand-off view ``fescue_dfm_spares.csv`` lists every spare and tie with its
+cell, the origin of its placement (x and y in um) and its zone. It is written
+from the final layout by ``make spare-table``, and held to the rebuilt one by
+the sign-off command.
+
+A metal-only change is made in the following order.
+
+1. The RTL change is written as a patch in ``eco/``, which ``make`` applies to
+   a copy of the frozen RTL. Its testbench changes go in the same patch.
+2. The change is mapped onto spares by name in a change file, one edit a line
+   (``connect INSTANCE PIN NET``, ``connect INSTANCE PIN new:NAME``,
+   ``disconnect INSTANCE PIN``). Only spares may be reconnected, and a used
+   input must leave its tie first. A spare flip-flop joins the clock tree and
+   a scan chain as the specification, section 10.5, describes.
+3. ``make eco ECO_CHANGES=FILE`` reads the release's final database, applies
+   the edits and reroutes only the touched nets (stage ``8_eco``). No cell is
+   added, removed, moved or resized, and no fill changes. The stage refuses
+   an edit of any other cell, and ``scripts/eco_compare.py`` holds the result
+   to its start: the same cells in the same places and only the named nets
+   changed, with no router or antenna violation.
+4. The changed layout is signed off in a configuration of its own with the
+   same limits and a ``[frozen]`` table whose start is the release's final
+   database, with ``keep = ["base_layers", "pins", "pin_order", "outline"]``,
+   ``layers`` set to the routing layers Metal2 to TopMetal1 and their vias,
+   and ``except = ["spare_c*"]`` with the reason that the change takes those
+   spares. Its ``equiv`` check compares the changed layout with the
+   resynthesized RTL.
+
+``make eco-spare-test`` runs a neutral change of this kind on the final
+layout at every ``make signoff``: one spare inverter of cluster 10 takes a
+register output as its input and drives a spare NAND2. The compare passes
+with exactly the three named nets changed and no router violation. The
+``[frozen]`` configuration of step 4 has not been written or run, because no
+functional change has been made yet.
+
+11 Left to the chip and not checked
 ===================================
 
 The items that the block leaves to the chip, or that were not checked on the
@@ -430,14 +488,6 @@ Metal fill and density rules     The block places filler cells only. Density is 
                                  the block's area, and the block's DRC did not check density.
 Decoupling capacitance           None was placed, because the kit's decap cells break Metal1
                                  spacing.
-Kit's extra DRC rules            The whole deck ran on run 20's layout. Every part but the
-                                 latch-up rules ``LU.c`` and ``LU.c1`` and the 179 device and
-                                 well rules ended with no marker. Those two cannot end within
-                                 a run of the sign-off command on this outline, so the deck
-                                 has no verdict. ``make drc-windows`` ran the same two parts
-                                 over overlapping windows of run 20's GDS and stands in for
-                                 them (``runs/drc_deck.rst``). The chip's DRC with the whole
-                                 deck must still cover the block.
 DRC and LVS inside the SRAMs     The kit's macros were checked as black boxes.
 Antennas of the chip's wires     The block checked its nets. The wires that reach its pins
                                  belong to the chip's antenna run, which reads the pins'
@@ -447,13 +497,13 @@ DRC at the outline and above     Spacing to the outline and the TopMetal2 rules 
 Dynamic drop                     Only the static drop was analysed, because that is the limit
                                  that the block was given.
 Workload power at slow and fast  The sign-off command measured the workload's power at the
-                                 typical corner only (run 20).
+                                 typical corner only (run 21).
 Scan test exit and patterns      The exit from test mode was not simulated, and the capture
                                  test holds both resets inactive. The capture test runs without
                                  delays, so its timing rests on the capture mode's sign-off.
                                  No test patterns were generated for the tester.
-Equivalence with the RTL         Sign-off's RTL check leaves 1,035 of 56,480 compare points on
-                                 20,000 random cycles (run 20). The project's own proofs cover
+Equivalence with the RTL         Sign-off's RTL check leaves 778 of 56,480 compare points on
+                                 20,000 random cycles (run 21). The project's own proofs cover
                                  them (README, section 1.1). The scan outputs were not
                                  compared, since the RTL ties them low.
 ================================ ==============================================================

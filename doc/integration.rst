@@ -502,8 +502,8 @@ Scan test exit and patterns      The exit from test mode was not simulated, and 
                                  test holds both resets inactive. The capture test runs without
                                  delays, so its timing rests on the capture mode's sign-off.
                                  No test patterns were generated for the tester.
-Equivalence with the RTL         Sign-off's RTL check leaves 778 of 56,480 compare points on
-                                 20,000 random cycles (run 21). The project's own proofs cover
-                                 them (README, section 1.1). The scan outputs were not
-                                 compared, since the RTL ties them low.
+Equivalence with the RTL         Sign-off's RTL check leaves 778 to 1,036 of 56,480 compare
+                                 points on 20,000 random cycles (two runs on run 21). The
+                                 project's own proofs cover them (README, section 1.1). The
+                                 scan outputs were not compared, since the RTL ties them low.
 ================================ ==============================================================

@@ -1,52 +1,72 @@
-Flow against sign-off, run 20
+Flow against sign-off, run 21
 =============================
 
 The flow's slack on sign-off's 10 worst setup endpoints at the slow corner and
-10 worst hold endpoints at the fast corner, in each mode. Of 40 endpoints
-found in both, 40 lie within 20 ps; the largest difference is 7 ps and the
-mean 2.8 ps.
+10 worst hold endpoints at the fast corner, in each mode. Of 60 endpoints
+found in both, 50 lie within 20 ps; the largest difference is 60 ps and the
+mean 10.9 ps.
 
-===== ===== ====== =============================================================== ========= ============= =========
-Mode  Check Corner Endpoint                                                        Flow (ns) Sign-off (ns) Diff (ps)
-===== ===== ====== =============================================================== ========= ============= =========
-func  setup slow   u_window.pixels_q[792]$_DFF_P_/D                                0.360     0.362         -2
-func  setup slow   u_line_buffer.read_capture_q[163]$_DFF_P_/D                     0.447     0.447         +0
-func  setup slow   u_line_buffer.read_capture_q[469]$_DFF_P_/D                     0.453     0.452         +0
-func  setup slow   u_line_buffer.read_capture_q[470]$_DFF_P_/D                     0.453     0.452         +0
-func  setup slow   u_line_buffer.read_capture_q[352]$_DFF_P_/D                     0.458     0.457         +0
-func  setup slow   u_line_buffer.read_capture_q[407]$_DFF_P_/D                     0.458     0.457         +0
-func  setup slow   u_line_buffer.read_capture_q[300]$_DFF_P_/D                     0.458     0.457         +1
-func  setup slow   u_line_buffer.read_capture_q[299]$_DFF_P_/D                     0.458     0.458         +1
-func  setup slow   u_line_buffer.read_capture_q[288]$_DFF_P_/D                     0.460     0.460         +0
-func  setup slow   u_line_buffer.read_capture_q[301]$_DFF_P_/D                     0.461     0.460         +0
-func  hold  fast   u_tile_accumulator.buffer[198]$_DFFE_PP_/SCD                    0.078     0.085         -7
-func  hold  fast   u_apb_registers.address[10]$_DFF_PP0_/D                         0.102     0.108         -5
-func  hold  fast   u_apb_registers.write_data[13]$_DFF_PP0_/D                      0.106     0.112         -5
-func  hold  fast   u_line_buffer.memory[7].u_sram.u_macro/A_DIN[45]                0.113     0.113         -0
-func  hold  fast   u_line_buffer.memory[6].u_sram.u_macro/A_DIN[45]                0.113     0.113         -0
-func  hold  fast   u_apb_registers.write_data[1]$_DFF_PP0_/D                       0.109     0.114         -5
-func  hold  fast   u_apb_registers.write_data[3]$_DFF_PP0_/D                       0.109     0.114         -5
-func  hold  fast   u_pixel_input.pin_data_q[2]$_DFF_P_/D                           0.108     0.114         -7
-func  hold  fast   u_apb_registers.write_data[0]$_DFF_PP0_/D                       0.109     0.115         -5
-func  hold  fast   u_apb_registers.address[8]$_DFF_PP0_/D                          0.110     0.115         -5
-shift setup slow   u_apb_registers.committed[227]$_DFFE_PP0P_/D                    5.757     5.758         -1
-shift setup slow   u_tile_statistics.base_acknowledge$_DFF_PP0_/D                  6.125     6.125         -0
-shift setup slow   u_apb_registers.committed[237]$_DFFE_PP0P_/D                    6.246     6.247         -0
-shift setup slow   u_tile_statistics.base_state[0]$_DFFE_PP0P_/D                   6.340     6.341         -0
-shift setup slow   u_apb_registers.committed[12]$_DFFE_PP0P_/D                     6.342     6.342         -0
-shift setup slow   u_apb_registers.committed[223]$_DFFE_PP0P_/D                    6.343     6.343         +0
-shift setup slow   u_tile_statistics.base_state[2]$_DFFE_PP0P_/D                   6.351     6.351         -0
-shift setup slow   u_tile_statistics.command_data[18]$_DFFE_PP0P_/D                6.412     6.412         +0
-shift setup slow   u_apb_registers.committed[224]$_DFFE_PP0P_/D                    6.414     6.414         -0
-shift setup slow   u_apb_registers.committed[10]$_DFFE_PP0P_/D                     6.415     6.415         +0
-shift hold  fast   u_tile_accumulator.buffer[198]$_DFFE_PP_/SCD                    0.078     0.085         -7
-shift hold  fast   u_apb_registers.address[10]$_DFF_PP0_/D                         0.102     0.108         -5
-shift hold  fast   u_apb_registers.write_data[13]$_DFF_PP0_/D                      0.106     0.112         -5
-shift hold  fast   u_apb_registers.write_data[1]$_DFF_PP0_/D                       0.109     0.114         -5
-shift hold  fast   u_apb_registers.write_data[3]$_DFF_PP0_/D                       0.109     0.114         -5
-shift hold  fast   u_pixel_input.pin_data_q[2]$_DFF_P_/D                           0.108     0.114         -7
-shift hold  fast   u_apb_registers.write_data[0]$_DFF_PP0_/D                       0.109     0.115         -5
-shift hold  fast   u_apb_registers.address[8]$_DFF_PP0_/D                          0.110     0.115         -5
-shift hold  fast   u_tile_statistics.g_divider[1].divisor_triple[13]$_DFFE_PP_/SCD 0.110     0.117         -7
-shift hold  fast   u_tile_accumulator.pair_sums[261]$_DFF_P_/SCD                   0.112     0.119         -7
-===== ===== ====== =============================================================== ========= ============= =========
+======= ===== ====== ========================================================= ========= ============= =========
+Mode    Check Corner Endpoint                                                  Flow (ns) Sign-off (ns) Diff (ps)
+======= ===== ====== ========================================================= ========= ============= =========
+func    setup slow   u_line_buffer.read_capture_q[404]$_DFF_P_/D               0.488     0.487         +1
+func    setup slow   u_line_buffer.read_capture_q[403]$_DFF_P_/D               0.491     0.490         +1
+func    setup slow   u_line_buffer.read_capture_q[408]$_DFF_P_/D               0.492     0.491         +1
+func    setup slow   u_line_buffer.read_capture_q[400]$_DFF_P_/D               0.498     0.497         +1
+func    setup slow   u_line_buffer.read_capture_q[472]$_DFF_P_/D               0.498     0.497         +1
+func    setup slow   u_line_buffer.read_capture_q[474]$_DFF_P_/D               0.500     0.499         +1
+func    setup slow   u_line_buffer.read_capture_q[77]$_DFF_P_/D                0.501     0.500         +0
+func    setup slow   u_line_buffer.read_capture_q[401]$_DFF_P_/D               0.502     0.501         +1
+func    setup slow   u_line_buffer.read_capture_q[388]$_DFF_P_/D               0.504     0.503         +1
+func    setup slow   u_line_buffer.read_capture_q[406]$_DFF_P_/D               0.504     0.503         +1
+func    hold  fast   u_tile_statistics.fifo_memory[13][62]$_DFFE_PP_/SCD       0.116     0.107         +8
+func    hold  fast   u_apb_registers.write_data[27]$_DFF_PP0_/SCD              0.106     0.108         -2
+func    hold  fast   u_line_buffer.read_capture_q[482]$_DFF_P_/SCD             0.114     0.114         +0
+func    hold  fast   u_band[0].u_filter.output_delay[10][0][1]$_DFF_P_/SCD     0.117     0.116         +0
+func    hold  fast   u_band[0].u_filter.output_delay[11][0][5]$_DFF_P_/SCD     0.119     0.119         +0
+func    hold  fast   u_edge[1].u_lane.row_profile[0][0][11]$_DFF_P_/D          0.119     0.119         -0
+func    hold  fast   u_edge[1].u_lane.fit_bit0$_DFF_P_/SCD                     0.119     0.119         -0
+func    hold  fast   u_band[0].u_filter.output_delay[17][0][9]$_DFF_P_/SCD     0.120     0.120         +0
+func    hold  fast   u_band[2].u_filter.horizontal_group[1][1][22]$_DFF_P_/SCD 0.121     0.120         +0
+func    hold  fast   u_apb_registers.enable$_DFF_PP0_/D                        0.119     0.121         -2
+shift   setup slow   u_apb_registers.committed[12]$_DFFE_PP0P_/D               6.137     6.137         -0
+shift   setup slow   u_apb_registers.committed[32]$_DFFE_PP0P_/D               6.193     6.193         +0
+shift   setup slow   u_tile_statistics.base_acknowledge$_DFF_PP0_/D            6.278     6.278         +0
+shift   setup slow   u_apb_registers.committed[224]$_DFFE_PP0P_/D              6.311     6.311         -0
+shift   setup slow   u_apb_registers.committed[225]$_DFFE_PP0P_/D              6.369     6.369         -0
+shift   setup slow   u_apb_registers.committed[223]$_DFFE_PP0P_/D              6.396     6.396         +0
+shift   setup slow   u_apb_registers.committed[227]$_DFFE_PP0P_/D              6.410     6.410         +0
+shift   setup slow   u_tile_statistics.base_state[0]$_DFFE_PP0P_/D             6.418     6.418         +0
+shift   setup slow   u_apb_registers.committed[16]$_DFFE_PP0P_/D               6.419     6.419         +0
+shift   setup slow   u_tile_statistics.base_state[2]$_DFFE_PP0P_/D             6.430     6.430         +0
+shift   hold  fast   u_tile_statistics.fifo_memory[13][62]$_DFFE_PP_/SCD       0.116     0.107         +8
+shift   hold  fast   u_apb_registers.write_data[27]$_DFF_PP0_/SCD              0.106     0.108         -2
+shift   hold  fast   u_line_buffer.read_capture_q[482]$_DFF_P_/SCD             0.114     0.114         +0
+shift   hold  fast   u_band[0].u_filter.output_delay[10][0][1]$_DFF_P_/SCD     0.117     0.116         +0
+shift   hold  fast   u_band[0].u_filter.output_delay[11][0][5]$_DFF_P_/SCD     0.119     0.119         +0
+shift   hold  fast   u_edge[1].u_lane.row_profile[0][0][11]$_DFF_P_/D          0.119     0.119         -0
+shift   hold  fast   u_edge[1].u_lane.fit_bit0$_DFF_P_/SCD                     0.119     0.119         -0
+shift   hold  fast   u_band[0].u_filter.output_delay[17][0][9]$_DFF_P_/SCD     0.120     0.120         +0
+shift   hold  fast   u_band[2].u_filter.horizontal_group[1][1][22]$_DFF_P_/SCD 0.121     0.120         +0
+shift   hold  fast   u_apb_registers.enable$_DFF_PP0_/D                        0.119     0.121         -2
+capture setup slow   u_pixel_input.pair_data_q[18]$_DFF_P_/SCE                 22.248    22.308        -60
+capture setup slow   u_pixel_input.pair_data_q[25]$_DFF_P_/SCE                 22.251    22.311        -60
+capture setup slow   u_pixel_input.pair_data_q[19]$_DFF_P_/SCE                 22.252    22.311        -60
+capture setup slow   u_pixel_input.pair_data_q[21]$_DFF_P_/SCE                 22.252    22.312        -60
+capture setup slow   u_pixel_input.pair_data_q[22]$_DFF_P_/SCE                 22.252    22.312        -60
+capture setup slow   u_pixel_input.pin_data_q[28]$_DFF_P_/SCE                  22.252    22.312        -60
+capture setup slow   u_line_buffer.held_pair_q[22]$_DFF_P_/SCE                 22.387    22.446        -59
+capture setup slow   u_pixel_input.pin_data_q[31]$_DFF_P_/SCE                  22.572    22.632        -60
+capture setup slow   u_pixel_input.pin_data_q[30]$_DFF_P_/SCE                  22.573    22.632        -60
+capture setup slow   u_pixel_input.pair_data_q[24]$_DFF_P_/SCE                 22.573    22.632        -60
+capture hold  fast   u_tile_statistics.fifo_memory[11][45]$_DFFE_PP_/SCE       0.064     0.056         +8
+capture hold  fast   u_tile_statistics.fifo_memory[13][62]$_DFFE_PP_/SCD       0.116     0.107         +8
+capture hold  fast   u_apb_registers.write_data[27]$_DFF_PP0_/SCD              0.106     0.108         -2
+capture hold  fast   u_line_buffer.read_capture_q[482]$_DFF_P_/SCD             0.114     0.114         +0
+capture hold  fast   u_band[0].u_filter.output_delay[10][0][1]$_DFF_P_/SCD     0.117     0.116         +0
+capture hold  fast   u_band[0].u_filter.output_delay[11][0][5]$_DFF_P_/SCD     0.119     0.119         +0
+capture hold  fast   u_edge[1].u_lane.row_profile[0][0][11]$_DFF_P_/D          0.119     0.119         -0
+capture hold  fast   u_edge[1].u_lane.fit_bit0$_DFF_P_/SCD                     0.119     0.119         -0
+capture hold  fast   u_band[0].u_filter.output_delay[17][0][9]$_DFF_P_/SCD     0.120     0.120         +0
+capture hold  fast   u_band[2].u_filter.horizontal_group[1][1][22]$_DFF_P_/SCD 0.121     0.120         +0
+======= ===== ====== ========================================================= ========= ============= =========

@@ -21,22 +21,22 @@ table names the run that wrote the committed copy.
 
 The worst slack of each kind of end point is given in the following table.
 
-================= ====== ===== ==== ========== =============================================
+================= ====== ===== ==== ========== ================================================
 End point         Corner Check Ends Slack (ns) Worst end point
-================= ====== ===== ==== ========== =============================================
-clock gate enable slow   setup 9    +3.796     u_window.u_clock_gate.u_cell/GATE
-clock gate enable slow   hold  9    +1.710     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-clock gate enable fast   setup 9    +6.073     u_window.u_clock_gate.u_cell/GATE
-clock gate enable fast   hold  9    +0.645     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-SRAM enable       slow   setup 10   +2.671     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
-SRAM enable       slow   hold  10   +1.496     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-SRAM enable       fast   setup 10   +5.688     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
-SRAM enable       fast   hold  10   +0.494     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-accumulator       slow   setup 237  +0.701     u_tile_accumulator.working[108]$_DFFE_PP_/D
-accumulator       slow   hold  237  +0.899     u_tile_accumulator.swap_pending$_DFFE_PP0P_/D
-accumulator       fast   setup 237  +4.869     u_tile_accumulator.working[108]$_DFFE_PP_/D
-accumulator       fast   hold  237  +0.342     u_tile_accumulator.swap_pending$_DFFE_PP0P_/D
-================= ====== ===== ==== ========== =============================================
+================= ====== ===== ==== ========== ================================================
+clock gate enable slow   setup 9    +2.813     u_window.u_clock_gate.u_cell/GATE
+clock gate enable slow   hold  9    +1.644     u_band[0].u_filter.u_clock_gate.u_cell/GATE
+clock gate enable fast   setup 9    +5.725     u_window.u_clock_gate.u_cell/GATE
+clock gate enable fast   hold  9    +0.620     u_band[0].u_filter.u_clock_gate.u_cell/GATE
+SRAM enable       slow   setup 10   +3.063     u_line_buffer.memory[4].u_sram.u_macro/A_MEN
+SRAM enable       slow   hold  10   +1.314     u_line_buffer.memory[3].u_sram.u_macro/A_MEN
+SRAM enable       fast   setup 10   +5.869     u_line_buffer.memory[5].u_sram.u_macro/A_MEN
+SRAM enable       fast   hold  10   +0.443     u_tile_accumulator.u_sums_b.u_macro/A_MEN
+accumulator       slow   setup 237  +0.661     u_tile_accumulator.working[72]$_DFFE_PP_/D
+accumulator       slow   hold  237  +0.974     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
+accumulator       fast   setup 237  +4.880     u_tile_accumulator.working[108]$_DFFE_PP_/D
+accumulator       fast   hold  237  +0.353     u_tile_accumulator.sequence_active$_DFFE_PP0P_/D
+================= ====== ===== ==== ========== ================================================
 
 2 Outcome
 =========

@@ -13,38 +13,38 @@ of every port or bus is given in the following table.
 =========== ====== ===== ========== ============= =============== ======
 Port        Corner Check Model (ns) Sign-off (ns) Difference (ps) Result
 =========== ====== ===== ========== ============= =============== ======
-pix_sof     slow   setup +2.129     +2.109        +20             pass
-pix_sof     fast   hold  +0.469     +0.466        +3              pass
-pix_sol     slow   setup +2.027     +2.009        +18             pass
-pix_sol     fast   hold  +0.490     +0.487        +3              pass
-pix_valid   slow   setup +2.130     +2.111        +19             pass
-pix_valid   fast   hold  +0.463     +0.460        +3              pass
-pix_data    slow   setup +3.103     +3.085        +18             pass
-pix_data    fast   hold  +0.117     +0.114        +2              pass
-rec_ready   slow   setup +1.146     +1.128        +18             pass
-rec_ready   fast   hold  +0.237     +0.235        +2              pass
-rec_valid   slow   setup +2.745     +2.764        -19             pass
-rec_valid   fast   hold  +0.394     +0.396        -2              pass
-rec_data    slow   setup +2.459     +2.477        -19             pass
-rec_data    fast   hold  +0.282     +0.284        -2              pass
-apb_penable slow   setup +9.541     +9.556        -16             pass
-apb_penable fast   hold  +0.145     +0.145        +0              pass
-apb_pready  slow   setup +8.584     +8.569        +15             pass
-apb_pready  fast   hold  +0.232     +0.233        -1              pass
-apb_psel    slow   setup +9.518     +9.533        -16             pass
-apb_psel    fast   hold  +0.151     +0.151        +0              pass
-apb_pslverr slow   setup +7.726     +7.712        +14             pass
-apb_pslverr fast   hold  +0.455     +0.456        -1              pass
-apb_pwrite  slow   setup +9.105     +9.121        -16             pass
-apb_pwrite  fast   hold  +0.241     +0.240        +1              pass
-apb_paddr   slow   setup +9.226     +9.241        -15             pass
-apb_paddr   fast   hold  +0.108     +0.108        +0              pass
-apb_prdata  slow   setup +7.447     +7.432        +15             pass
-apb_prdata  fast   hold  +0.339     +0.340        -1              pass
-apb_pwdata  slow   setup +8.878     +8.894        -16             pass
-apb_pwdata  fast   hold  +0.112     +0.112        +0              pass
-irq         slow   setup +8.105     +8.090        +15             pass
-irq         fast   hold  +0.369     +0.370        -1              pass
+pix_sof     slow   setup +2.128     +2.138        -10             pass
+pix_sof     fast   hold  +0.451     +0.458        -7              pass
+pix_sol     slow   setup +2.047     +2.057        -10             pass
+pix_sol     fast   hold  +0.479     +0.486        -7              pass
+pix_valid   slow   setup +2.233     +2.243        -10             pass
+pix_valid   fast   hold  +0.440     +0.448        -7              pass
+pix_data    slow   setup +2.679     +2.688        -10             pass
+pix_data    fast   hold  +0.162     +0.170        -7              pass
+rec_ready   slow   setup +1.052     +1.064        -12             pass
+rec_ready   fast   hold  +0.135     +0.142        -7              pass
+rec_valid   slow   setup +2.710     +2.702        +9              pass
+rec_valid   fast   hold  +0.411     +0.404        +7              pass
+rec_data    slow   setup +2.176     +2.167        +9              pass
+rec_data    fast   hold  +0.298     +0.291        +7              pass
+apb_penable slow   setup +9.582     +9.585        -3              pass
+apb_penable fast   hold  +0.120     +0.121        -1              pass
+apb_pready  slow   setup +8.612     +8.610        +2              pass
+apb_pready  fast   hold  +0.219     +0.218        +0              pass
+apb_psel    slow   setup +9.554     +9.557        -3              pass
+apb_psel    fast   hold  +0.127     +0.128        -1              pass
+apb_pslverr slow   setup +8.055     +8.053        +2              pass
+apb_pslverr fast   hold  +0.382     +0.382        +0              pass
+apb_pwrite  slow   setup +9.267     +9.270        -3              pass
+apb_pwrite  fast   hold  +0.211     +0.212        -1              pass
+apb_paddr   slow   setup +9.078     +9.081        -3              pass
+apb_paddr   fast   hold  +0.123     +0.124        -1              pass
+apb_prdata  slow   setup +7.771     +7.769        +2              pass
+apb_prdata  fast   hold  +0.330     +0.330        +0              pass
+apb_pwdata  slow   setup +9.190     +9.192        -2              pass
+apb_pwdata  fast   hold  +0.123     +0.124        -1              pass
+irq         slow   setup +8.023     +8.021        +3              pass
+irq         fast   hold  +0.390     +0.390        +0              pass
 =========== ====== ===== ========== ============= =============== ======
 
 Sign-off counts the port budgets from the register nearest the mean clock
@@ -55,10 +55,10 @@ scales its reference. The two insertions are compared in the following table.
 ===== ====== ==================== =======================
 Clock Corner Model insertion (ns) Sign-off reference (ns)
 ===== ====== ==================== =======================
-clk   slow   2.333                2.349
-pclk  slow   0.990                0.973
-clk   fast   0.969                0.965
-pclk  fast   0.429                0.427
+clk   slow   2.212                2.198
+pclk  slow   1.009                1.003
+clk   fast   0.960                0.964
+pclk  fast   0.445                0.444
 ===== ====== ==================== =======================
 
 The following commands of the block's constraints were left out of the

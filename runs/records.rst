@@ -2,8 +2,8 @@
 .. records.rst : frame runs' records, written by scripts/bench_excerpt.py
 .. ============================================================================
 
-Records of the frame runs, release run
-======================================
+Records of the frame runs, run 21 record run
+============================================
 
 The frame runs compare every record with the reference model's. Their
 results on the RTL and on both netlists are given in the following table.

@@ -100,3 +100,37 @@ Core skew, slow                 0.540 ns              0.582 ns
 
 The core skew is 18 ps inside its limit of 0.6 ns. It comes from a tree
 spread of 0.372 ns and 0.210 ns of derates at the slow corner.
+
+4 Run 21 against run 20
+=======================
+
+Run 21's sign-off figures come from the whole-deck configuration's run on
+its final layout, and run 20's from its record run at ``5cba16c``. They are
+given in the following table.
+
+================================= =============== =============== ==========
+Figure                            Run 20          Run 21          Change
+================================= =============== =============== ==========
+Setup, func, slow                 +0.362 ns       +0.487 ns       +0.125 ns
+Hold, func and shift, fast        +0.085 ns       +0.107 ns       +0.022 ns
+Hold, capture, fast               +0.042 ns       +0.056 ns       +0.014 ns
+Core skew, slow (project's check) 0.503 ns        0.582 ns        +0.079 ns
+``clk`` mean insertion, slow      2.349 ns        2.198 ns        -0.151 ns
+Cell area                         2,142,990 um2   2,167,950 um2   +1.2%
+Wire length                       7,576,820 um    7,484,470 um    -1.2%
+Power, typical, workload          220.4 mW        223.7 mW        +1.5%
+Clock network power               36.0 mW         39.8 mW         +3.8 mW
+Static drop, flow, VDD and VSS    1.94%, 1.94%    1.97%, 1.78%    small
+RTL points on random cycles       1,035           778 and 1,036   varies
+================================= =============== =============== ==========
+
+The spares and their ties take 21,947 um2, most of the growth in cell area.
+The routed tree is no longer evened out (section 3). On run 21a that step
+cost 0.08 ns of setup, and on run 20 it had added 0.33 ns of insertion
+(README, release 1.0), so the insertion falls and the setup slack rises,
+while the core skew rises toward its limit. The clock network's extra
+3.8 mW was not traced to its cells. The wire length, the drop and the hold
+figures moved by about what two placements of the same netlist differ by.
+The RTL check left 778 points on random cycles in the whole-deck run and
+1,036 in the record run, on the same layout and netlist, so that share
+varies from run to run and is not a design figure.

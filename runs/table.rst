@@ -68,6 +68,13 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 20         capture    +22.022    0.000    +0.042    n/a      0     3 594 886   capture.rst
 20         record 3   +0.362     0.000    +0.042    n/a      0     3 594 886   capture.rst
 20         release    +0.362     0.000    +0.042    n/a      0     3 594 886   capture.rst
+21a        final      +0.409     0.000    +0.093    0        0     n/a         spares.rst
+21         placement  -0.135    -1.151    -0.452    0.099    n/a   3 516 518   spares.rst
+21         clock tree  0.000     0.000    +0.100    n/a      n/a   3 560 915   spares.rst
+21         gl. route  +0.183     0.000    +0.096    0        n/a   3 610 894   spares.rst
+21         final      +0.488     0.000    +0.106    0        0     3 619 850   spares.rst
+21         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   drc_deck.rst
+21         record     +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -79,6 +86,11 @@ alone, and its ``record 3`` row the clean-clone ``make signoff
 SIGNOFF_ARGS=--record`` at ``5cba16c``, in which the hold figure is the
 capture mode's (the functional mode's stays +0.085 ns). The last release row
 is the ``--release`` run of release 1.0.1 at ``529a9a2``.
+
+Run 21a is run 21's layout up to routing, whose final stage still evened
+out the routed clock tree (``runs/spares.rst``). Run 21's area includes the
+spare cells and their ties. Two earlier builds with spares, before the
+fixes of the spare plan and the lead search, were not kept.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -75,6 +75,7 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 21         final      +0.488     0.000    +0.106    0        0     3 619 850   spares.rst
 21         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   drc_deck.rst
 21         record     +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
+21         release    +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -87,7 +88,11 @@ SIGNOFF_ARGS=--record`` at ``5cba16c``, in which the hold figure is the
 capture mode's (the functional mode's stays +0.085 ns). The last release row
 is the ``--release`` run of release 1.0.1 at ``529a9a2``.
 
-Run 21a is run 21's layout up to routing, whose final stage still evened
+Run 21's whole-deck row is the run of ``signoff/fescue_dfm_deck.toml`` at
+``f5fba01``, its record row the clean-clone ``make signoff
+SIGNOFF_ARGS=--record`` at ``8722f5b``, and its release row the
+``--release`` run of release 1.1 at ``2b006f9``. Their hold figure is the
+capture mode's (the functional mode's is +0.107 ns). Run 21a is run 21's layout up to routing, whose final stage still evened
 out the routed clock tree (``runs/spares.rst``). Run 21's area includes the
 spare cells and their ties. Two earlier builds with spares, before the
 fixes of the spare plan and the lead search, were not kept.

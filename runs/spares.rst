@@ -134,3 +134,47 @@ figures moved by about what two placements of the same netlist differ by.
 The RTL check left 778 points on random cycles in the whole-deck run and
 1,036 in the record run, on the same layout and netlist, so that share
 varies from run to run and is not a design figure.
+
+5 Release run excerpt
+=====================
+
+The verdict lines of the ``--release`` run of release 1.1 at ``2b006f9``,
+from a clean clone, are the following.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      8 of 8 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  bench        16 of 16 items passed, 55 s
+  PASS  structure    7 of 7 items passed, 96 s
+  PASS  coverage     3 of 3 items passed, 120 s
+  PASS  antenna      1 of 1 items passed, 166 s
+  PASS  placement    3 of 3 items passed, 234 s
+  PASS  equiv        6 of 6 items passed, 322 s
+  PASS  crossings    14 of 14 items passed, 325 s
+  PASS  grid         7 of 7 items passed, 365 s
+  PASS  parasitics   3 of 3 items passed, 631 s
+  PASS  electrical   28 of 28 items passed, 632 s
+  PASS  slack        57 of 57 items passed, 644 s
+  PASS  corners      15 of 15 items passed, 658 s
+  PASS  exceptions   3 of 3 items passed, 1027 s
+  PASS  constrained  26 of 26 items passed, 1028 s
+  PASS  clocks       24 of 24 items passed, 1028 s
+  PASS  sdc          33 of 33 items passed, 1029 s
+  PASS  macros       11 of 11 items passed, 1157 s
+  PASS  rtl          7 of 7 items passed, 1355 s
+  PASS  power        4 of 4 items passed, 1601 s
+  PASS  gatesim      24 of 24 items passed, 1619 s
+  PASS  lvs          11 of 11 items passed, 1639 s
+  PASS  routing      6 of 6 items passed, 1700 s
+  PASS  drc          3 of 3 items passed, 1737 s
+  PASS  mutants      2 of 2 items passed, 1805 s
+  PASS  ir           2 of 2 items passed, 1927 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fescue_dfm: 31 passed; not applicable: frozen, levels, faults

@@ -86,7 +86,9 @@ The registers are given in the following table. Offsets are byte addresses.
 ====== =============== ====== ==============================================
 Offset Name            Access Content
 ====== =============== ====== ==============================================
-0x000  ID              RO     ``0x4644_01nn``, nn = BAND_COUNT
+0x000  ID              RO     ``0x4644_02nn`` in revision 2, ``0x4644_01nn``
+                              in revision 1. Bits 15:8 give the revision,
+                              nn = BAND_COUNT
 0x004  STATUS          W1C    events and state, section 5.2
 0x008  IRQ_ENABLE      RW     bits 5:0 enable STATUS bits 5:0 onto ``irq``
 0x00C  COMMIT          W      bit 0 written as 1 starts a commit. Reads
@@ -147,7 +149,9 @@ OR of the event bits enabled in IRQ_ENABLE, so it follows a change one
 ==== ============ ==== ==========================================
 Bit  Name         Type Set by
 ==== ============ ==== ==========================================
-0    DRIFT        W1C  a tile's drift event
+0    DRIFT        W1C  a tile's drift event (specification, 5.2).
+                       Revision 2 sets it only for a loss of
+                       sharpness or a growth of width
 1    BLUR         W1C  a blur event
 2    ERR_GAP      W1C  a pair outside a frame
 3    ERR_SOF      W1C  a start of frame inside a frame

@@ -276,7 +276,15 @@ For a tile without NO_DATA, with ``k = GAIN_SHIFT`` (0 to 7):
   err_w  = clamp(MEAN_W - BASE_W, -32768, 32767)
   D'     = err                                  if k = 0
          = D + floor((err - D + 2^(k-1)) / 2^k) if k > 0      (each of S and W)
-  event  = |DRIFT_S'| > SHARP_LIMIT  or  |DRIFT_W'| > WIDTH_LIMIT
+  event  = DRIFT_S' > SHARP_LIMIT  or  DRIFT_W' > WIDTH_LIMIT      revision 2
+  event  = |DRIFT_S'| > SHARP_LIMIT  or  |DRIFT_W'| > WIDTH_LIMIT  revision 1
+
+In revision 2 the signed drift is compared with the unsigned limit, so only a
+loss of sharpness or a growth of edge width raises an event. A tile that has
+grown sharper than its baseline, or whose edges have narrowed, is neither
+defocused nor shifted, and in revision 1 its event woke software for nothing.
+A drift clamped to -32768 therefore raises no event in revision 2, and a
+limit of 0x7FFF can never be passed. Section 13 gives the revisions.
 
 The new drift state is written back into bits 63:32. A tile with NO_DATA
 keeps its drift state and raises no event. The update is a read-modify-write
@@ -921,3 +929,31 @@ The RTL is frozen at the state of commit ``75b4b8a`` (``BAND_COUNT`` = 3,
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit, and coverage is held to its bars at every
 landing.
+
+13 Revisions
+============
+
+Revision 1 is release 1.1's layout (commit ``2b006f9``, run 21). Revision 2
+is made from it by a change in the metal and via layers alone, on the spare
+cells of section 10.5, and keeps every base layer. The revisions differ only
+as given in the following table.
+
+============ ======================================== ========================================
+Item         Revision 1                               Revision 2
+============ ======================================== ========================================
+Drift event  ``|DRIFT_S'| > SHARP_LIMIT`` or          ``DRIFT_S' > SHARP_LIMIT`` or
+(5.2)        ``|DRIFT_W'| > WIDTH_LIMIT``             ``DRIFT_W' > WIDTH_LIMIT``
+ID           ``0x4644_01nn``                          ``0x4644_02nn``
+============ ======================================== ========================================
+
+ID bits 15:8 hold the revision, and ``nn`` is ``BAND_COUNT`` in both. The
+drift filter's state update, the drift fields of R2, NO_DATA handling and the
+clamping are the same in both revisions. R0's EVENT bit, STATUS bit DRIFT and
+``irq`` follow the event rule of the revision.
+
+Revision 1's RTL, testbench, model and flow stay as they are, so that the
+base layout rebuilds to the checksums of its hand-off manifest. Revision 2's
+RTL, model and testbench are a patch under ``eco/rev2/`` that the build
+applies to a copy, and its layout change is the change file beside it, which
+``flow/eco_spares.tcl`` makes on the base's final database.
+

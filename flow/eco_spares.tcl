@@ -12,6 +12,12 @@ if {[info exists env(ECO_START)] && $env(ECO_START) ne ""} {
     set start_db $env(ECO_START)
 }
 read_db $start_db
+
+# A change kept as a revision saves its result as that build's final stage.
+set stage 8_eco
+if {[info exists env(ECO_STAGE)] && $env(ECO_STAGE) ne ""} {
+    set stage $env(ECO_STAGE)
+}
 read_sdc $env(SDC_FILE)
 load_settings
 use_corner_wires
@@ -37,6 +43,7 @@ puts "eco: changes $changes_file"
 # One edit a line, and # starts a comment:
 #   connect    INSTANCE PIN NET     (new:NAME as NET creates the net)
 #   disconnect INSTANCE PIN
+#   reconnect  INSTANCE PIN NET     (an input of a logic cell, moved to NET)
 # Words are split on blanks alone, so escaped names keep their backslashes
 # as the database holds them.
 set edits {}
@@ -50,7 +57,7 @@ foreach line [split [read $handle] "\n"] {
         continue
     }
     set command [lindex $words 0]
-    if {!(($command eq "connect" && [llength $words] == 4) || ($command eq "disconnect" && [llength $words] == 3))} {
+    if {!(($command in {connect reconnect} && [llength $words] == 4) || ($command eq "disconnect" && [llength $words] == 3))} {
         refuse "line $line_number: cannot read '[string trim $line]'"
     }
     lappend edits [list $line_number {*}$words]
@@ -84,6 +91,27 @@ proc spare_pin {line_number instance_name pin_name} {
     set pin [$instance findITerm $pin_name]
     if {$pin eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
         refuse "line $line_number: unknown signal pin $pin_name on $instance_name ($master)"
+    }
+    return $pin
+}
+
+# An input pin of a logic cell that a line moves. Spares, ties, macros and
+# outputs are refused, since only a spare may gain or lose a function.
+proc logic_input_pin {line_number instance_name pin_name} {
+    set instance [$::block findInst $instance_name]
+    if {$instance eq "NULL"} {
+        refuse "line $line_number: unknown instance $instance_name"
+    }
+    set master [$instance getMaster]
+    if {[string match "spare_c*" $instance_name] || [$master isBlock] || [$master getType] ne "CORE"} {
+        refuse "line $line_number: $instance_name ([$master getName]) is not a logic cell"
+    }
+    set pin [$instance findITerm $pin_name]
+    if {$pin eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+        refuse "line $line_number: unknown signal pin $pin_name on $instance_name ([$master getName])"
+    }
+    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK" || [$pin getNet] eq "NULL"} {
+        refuse "line $line_number: $instance_name/$pin_name is not a connected data input"
     }
     return $pin
 }
@@ -122,8 +150,37 @@ global_route -start_incremental
 
 set touched_nets {}
 set edited_cells {}
+set moved_pins {}
 foreach edit $edits {
     lassign $edit line_number command instance_name pin_name net_name
+
+    if {$command eq "reconnect"} {
+        set pin [logic_input_pin $line_number $instance_name $pin_name]
+        set current [$pin getNet]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            refuse "line $line_number: unknown net $net_name"
+        }
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+            refuse "line $line_number: $net_name is a [$net getSigType] net"
+        }
+        if {[llength [net_drivers $net]] != 1} {
+            refuse "line $line_number: $net_name has no single driver"
+        }
+        if {$net eq $current} {
+            refuse "line $line_number: $instance_name/$pin_name is on $net_name already"
+        }
+        release [$pin getInst] [list cell $instance_name]
+        release $current [list net [$current getName]]
+        release $net [list net $net_name]
+        $pin disconnect
+        $pin connect $net
+        puts "eco: line $line_number: $instance_name/$pin_name moved from [$current getName] to $net_name"
+        lappend touched_nets [$current getName] $net_name
+        lappend moved_pins "$instance_name/$pin_name"
+        continue
+    }
+
     set pin [spare_pin $line_number $instance_name $pin_name]
     set instance [$pin getInst]
     set current [$pin getNet]
@@ -207,7 +264,8 @@ dict for {key flag} $held_flags {
         [$block findNet $name] setDoNotTouch $flag
     }
 }
-puts "eco: [llength $edits] edits on [llength $edited_cells] spare cells, nets touched: [join $touched_nets { }]"
+puts "eco: [llength $edits] edits on [llength $edited_cells] spare cells and [llength $moved_pins] logic pins,\
+    nets touched: [join $touched_nets { }]"
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
@@ -222,7 +280,7 @@ foreach net_name $touched_nets {
 }
 global_route -end_incremental
 
-set drc_report [file join $reports_dir 8_eco.drc.rpt]
+set drc_report [file join $reports_dir $stage.drc.rpt]
 file delete $drc_report
 detailed_route -output_drc $drc_report \
     -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)
@@ -239,22 +297,22 @@ if {[llength [$block getInsts]] != $cell_count} {
 
 run_hook check_drc $drc_report
 run_hook check_wiring
-set antenna_violations [check_antennas -report_file [file join $reports_dir 8_eco.antenna.rpt]]
+set antenna_violations [check_antennas -report_file [file join $reports_dir $stage.antenna.rpt]]
 puts "eco: $antenna_violations antenna violations"
 
 global_connect
-save_stage 8_eco
+save_stage $stage
 
 # ------------------------------------------------------------------------------
 # Timing of the changed layout
 # ------------------------------------------------------------------------------
 
-read_signoff_parasitics [stage_path 8_eco def] 8_eco
-report_stage_timing 8_eco
+read_signoff_parasitics [stage_path $stage def] $stage
+report_stage_timing $stage
 
 # The worst paths through each touched net that carries one. A spare output
 # that drives nothing has none.
-set nets_report [file join $reports_dir 8_eco.nets.rpt]
+set nets_report [file join $reports_dir $stage.nets.rpt]
 file delete $nets_report
 foreach net_name $touched_nets {
     set handle [open $nets_report a]

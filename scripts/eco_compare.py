@@ -167,6 +167,9 @@ def read_changes(path):
             edits.append((number, "connect", words[1], words[2], words[3]))
         elif words[0] == "disconnect" and len(words) == 3:
             edits.append((number, "disconnect", words[1], words[2], None))
+        elif words[0] == "reconnect" and len(words) == 4:
+            edits.append((number, "disconnect", words[1], words[2], None))
+            edits.append((number, "connect", words[1], words[2], words[3]))
         else:
             raise InputError(f"{path} line {number} unparsed: {shorten(line)}")
     if not edits:

@@ -1,19 +1,10 @@
 # ==============================================================================
-# fescue_dfm.block.toml : the part of the Fescue-DFM sign-off configuration that
-# both top files share (fescue_dfm.toml, main DRC rules; fescue_dfm_deck.toml,
-# the kit's whole DRC deck). They differ only in [decks] and their name.
+# fescue_dfm.block.toml : sign-off settings that every revision shares
 # ==============================================================================
 
-design  = "design.json"
-
-# Another layout build is judged with -D build=FOLDER.
-[vars]
-build = "build/fescue_dfm"
-
-[files]
-synth = "$build/1_synth.v"
-def   = "$build/7_final.def"
-gds   = "$build/fescue_dfm.gds"
+# The block's macros, modes, port budgets, scan, structure and crossings. Each
+# revision's file (fescue_dfm.rev1.toml, fescue_dfm.rev2.toml) adds its design,
+# files and views, and each top file its DRC rules and name.
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -186,41 +177,3 @@ reason = "baseline index, write data and command, held from the request until it
 scheme = "qualified"
 from   = ["u_tile_statistics.base_read_data"]
 reason = "baseline read data, held by the core from its acknowledge until the request drops"
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# make handoff copies these from the views of the final layout. The netlist
-# and the GDS are not committed; handoff/MANIFEST holds their checksums.
-[[rebuilt]]
-built     = "$build/views/fescue_dfm.lef"
-committed = "handoff/fescue_dfm.lef"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_slow.lib"
-committed = "handoff/fescue_dfm_slow.lib"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_fast.lib"
-committed = "handoff/fescue_dfm_fast.lib"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_func.sdc"
-committed = "handoff/fescue_dfm_func.sdc"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_shift.sdc"
-committed = "handoff/fescue_dfm_shift.sdc"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_capture.sdc"
-committed = "handoff/fescue_dfm_capture.sdc"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_pins.csv"
-committed = "handoff/fescue_dfm_pins.csv"
-
-[[rebuilt]]
-built     = "$build/views/fescue_dfm_spares.csv"
-committed = "handoff/fescue_dfm_spares.csv"

@@ -103,6 +103,44 @@ def read_lef(paths):
 
 
 # ------------------------------------------------------------------------------
+# Change files
+# ------------------------------------------------------------------------------
+
+CHANGE_WORDS = {"connect": 4, "disconnect": 3, "reconnect": 4}
+
+
+class Edit:
+    def __init__(self, place, command, instance, pin, net):
+        self.place = place
+        self.command = command
+        self.instance = instance
+        self.pin = pin
+        self.net = net
+
+
+# Words are split on blanks alone, so escaped names keep their backslashes as
+# the database and the DEF hold them.
+def read_changes(paths):
+    edits = []
+    for path in paths:
+        try:
+            lines = Path(path).read_text().splitlines()
+        except (OSError, UnicodeDecodeError) as error:
+            raise InputError(f"cannot read {path}: {error}")
+        count = len(edits)
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if CHANGE_WORDS.get(words[0]) != len(words):
+                raise InputError(f"{path} line {number} unparsed: {shorten(line)}")
+            edits.append(Edit(f"{path} line {number}", *words, *([None] * (4 - len(words)))))
+        if len(edits) == count:
+            raise InputError(f"{path} holds no change")
+    return edits
+
+
+# ------------------------------------------------------------------------------
 # DEF reader
 # ------------------------------------------------------------------------------
 
@@ -279,6 +317,55 @@ def nearest_spares(logic, spares):
 
 
 # ------------------------------------------------------------------------------
+# Spares taken by a change
+# ------------------------------------------------------------------------------
+
+# The change must already be in the layout, so each pin that the change files
+# name must sit where the last line on it put it. A reconnected pin can only
+# be compared on a net that the check reads, which is a tie net or a net on a
+# spare. A logic input reconnected to a tie net takes that tie as well.
+def taken_by(edits, spares, ties, components, nets, pin_net, tie_drivers):
+    taken = set()
+    faults = []
+    last = {}
+    for edit in edits:
+        if edit.instance not in components:
+            faults.append(f"{edit.place}: {edit.instance} is not in the DEF")
+        elif edit.command == "reconnect":
+            if edit.instance in spares or edit.instance in ties:
+                faults.append(f"{edit.place}: {edit.instance} is a spare, and reconnect moves logic pins only")
+            else:
+                last[(edit.instance, edit.pin)] = edit
+        elif edit.instance not in spares:
+            faults.append(f"{edit.place}: {edit.instance} ({components[edit.instance].master}) is not a spare cell")
+        else:
+            taken.add(edit.instance)
+            last[(edit.instance, edit.pin)] = edit
+
+    reconnected = set()
+    for edit in edits:
+        instance, pin = edit.instance, edit.pin
+        if last.get((instance, pin)) is not edit:
+            continue
+        actual = pin_net.get((instance, pin))
+        if edit.command == "disconnect":
+            if actual is not None:
+                faults.append(f"{edit.place}: {instance}/{pin} is on {actual}, not disconnected")
+            continue
+        expected = edit.net.removeprefix("new:") if edit.command == "connect" else edit.net
+        if edit.command == "connect" and actual != expected:
+            faults.append(f"{edit.place}: {instance}/{pin} is on {actual or 'no net'}, not {expected}")
+        elif edit.command == "reconnect" and TIE_NET.match(expected) and expected not in nets:
+            faults.append(f"{edit.place}: {expected} is not in the DEF")
+        elif edit.command == "reconnect" and expected in nets and actual != expected:
+            faults.append(f"{edit.place}: {instance}/{pin} is not on {expected} in the DEF")
+        elif edit.command == "reconnect" and TIE_NET.match(expected):
+            reconnected.add((instance, pin, expected))
+            taken.update(tie for tie, _ in tie_drivers(expected))
+    return taken, reconnected, faults
+
+
+# ------------------------------------------------------------------------------
 # Items
 # ------------------------------------------------------------------------------
 
@@ -300,7 +387,7 @@ class Verdicts:
             self.failed += 1
 
 
-def check(arguments, masters, west, components, nets, verdicts):
+def check(arguments, masters, west, components, nets, edits, verdicts):
     spares = {}
     ties = {}
     misnamed = set()
@@ -324,13 +411,40 @@ def check(arguments, masters, west, components, nets, verdicts):
         logic.append((name, x, y))
     centres = {name: components[name].centre(masters) for name in list(spares) + list(ties)}
 
-    # Reach per kind
+    # Pins by net
+    pin_net = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    def is_tie_output(instance, pin):
+        return instance in ties and pin in masters[components[instance].master].signal_pins("OUTPUT")
+
+    def drivers(net):
+        return [(instance, pin) for instance, pin in nets.get(net, []) if is_tie_output(instance, pin)]
+
+    # Taken spares
+    taken = set()
+    reconnected = set()
+    if edits is not None:
+        taken, reconnected, faults = taken_by(edits, spares, ties, components, nets, pin_net, drivers)
+        kinds = Counter(spares[name][1] if name in spares else "tie" for name in taken)
+        counts = " ".join(f"{kind} {kinds[kind]}" for kind in [kind for kind, _, _ in SPARE_MIX] + ["tie"]
+                          if kinds[kind])
+        listed = [f"{name} ({zone_of(centres[name][0], west)})" for name in sorted(taken)]
+        verdicts.judge(not faults, f"taken {len(taken & spares.keys())} of {len(spares)} spares, "
+                       f"{len(taken & ties.keys())} of {len(ties)} ties: {counts or 'none'}", faults + listed)
+
+    # Reach per kind, to the free spares alone
     table = []
     for kind, cell, _ in SPARE_MIX:
-        points = [(name, *centres[name]) for name, (_, spare_kind) in spares.items() if spare_kind == kind]
+        names = [name for name, (_, spare_kind) in spares.items() if spare_kind == kind]
+        points = [(name, *centres[name]) for name in names if name not in taken]
+        left = "" if edits is None else f", {len(points)} of {len(names)} free"
         if not points or not logic:
-            verdicts.judge(False, f"reach {kind:6s} no {'spare of this kind' if logic else 'logic cell'} to measure")
-            table.append((kind, cell, len(points), None, None, "-", "-"))
+            verdicts.judge(False, f"reach {kind:6s} no {'spare of this kind' if logic else 'logic cell'} to measure"
+                           + left)
+            table.append((kind, cell, len(names), len(names) - len(points), None, None, "-", "-"))
             continue
         distances = nearest_spares(logic, points)
         straight, _, worst_cell, worst_x = max(distances)
@@ -338,8 +452,8 @@ def check(arguments, masters, west, components, nets, verdicts):
         zone = zone_of(worst_x, west)
         verdicts.judge(straight <= arguments.reach,
                        f"reach {kind:6s} {straight:6.1f} um at {worst_cell} ({zone}), "
-                       f"Manhattan {manhattan:.1f} um, limit {arguments.reach:.1f} um")
-        table.append((kind, cell, len(points), straight, manhattan, worst_cell, zone))
+                       f"Manhattan {manhattan:.1f} um, limit {arguments.reach:.1f} um" + left)
+        table.append((kind, cell, len(names), len(names) - len(points), straight, manhattan, worst_cell, zone))
 
     # Share and mix
     share = len(spares) / len(logic) if logic else 0.0
@@ -385,21 +499,11 @@ def check(arguments, masters, west, components, nets, verdicts):
     verdicts.judge(not loose, f"fixed {len(spares) + len(ties) - len(loose)} of {len(spares) + len(ties)} "
                    "spares and ties are FIXED", loose)
 
-    # Connections
-    pin_net = {}
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-
-    def is_tie_output(instance, pin):
-        return instance in ties and pin in masters[components[instance].master].signal_pins("OUTPUT")
-
-    def drivers(net):
-        return [(instance, pin) for instance, pin in nets.get(net, []) if is_tie_output(instance, pin)]
-
+    # Pins of the free spares
+    free = "spare" if edits is None else "free spare"
     faults = []
     inputs = 0
-    for name in sorted(spares):
+    for name in sorted(spares.keys() - taken):
         for pin in sorted(masters[components[name].master].signal_pins("INPUT")):
             inputs += 1
             net = pin_net.get((name, pin))
@@ -409,16 +513,16 @@ def check(arguments, masters, west, components, nets, verdicts):
                 faults.append(f"{name}/{pin} is on {net}, not a spare tie net")
             elif len(drivers(net)) != 1:
                 faults.append(f"{name}/{pin} is on {net}, driven by {len(drivers(net))} spare ties")
-    verdicts.judge(not faults, f"inputs {inputs - len(faults)} of {inputs} spare inputs on spare tie nets", faults)
+    verdicts.judge(not faults, f"inputs {inputs - len(faults)} of {inputs} {free} inputs on spare tie nets", faults)
 
     faults = []
     outputs = 0
-    for name in sorted(spares):
+    for name in sorted(spares.keys() - taken):
         for pin in sorted(masters[components[name].master].signal_pins("OUTPUT")):
             outputs += 1
             if (name, pin) in pin_net:
                 faults.append(f"{name}/{pin} is on {pin_net[(name, pin)]}")
-    verdicts.judge(not faults, f"outputs {len(faults)} of {outputs} spare outputs on a net", faults)
+    verdicts.judge(not faults, f"outputs {len(faults)} of {outputs} {free} outputs on a net", faults)
 
     faults = []
     most = 0
@@ -431,12 +535,15 @@ def check(arguments, masters, west, components, nets, verdicts):
         if len(loads) > TIE_FANOUT:
             faults.append(f"{net} has {len(loads)} loads")
         for instance, pin in loads:
+            if (instance, pin, net) in reconnected:
+                continue
             if instance not in spares or pin not in masters[components[instance].master].signal_pins("INPUT"):
                 faults.append(f"{net} reaches {instance}/{pin}, not a spare input")
+    held = "" if edits is None else f", logic loads {len(reconnected)}"
     verdicts.judge(not faults and bool(tie_nets),
-                   f"ties {len(tie_nets)} tie nets, at most {most} loads, limit {TIE_FANOUT}", faults)
+                   f"ties {len(tie_nets)} tie nets, at most {most} loads, limit {TIE_FANOUT}{held}", faults)
 
-    return spares, ties, centres, table, cluster_zones, logic
+    return spares, ties, centres, table, cluster_zones, logic, taken
 
 
 # ------------------------------------------------------------------------------
@@ -453,12 +560,16 @@ def columns(rows, right):
     return lines
 
 
-def report_tables(table, cluster_zones, logic, west):
-    rows = [("kind", "cell", "count", "worst (um)", "Manhattan (um)", "worst cell", "zone")]
-    for kind, cell, count, straight, manhattan, worst_cell, zone in table:
-        rows.append((kind, cell, count, "-" if straight is None else f"{straight:.1f}",
+# The taken column and the taken instances are shown only with change files,
+# so that the report of an unchanged layout stays as it was.
+def report_tables(table, cluster_zones, logic, west, taken, components, centres):
+    extra = () if taken is None else ("taken",)
+    rows = [("kind", "cell", "count") + extra + ("worst (um)", "Manhattan (um)", "worst cell", "zone")]
+    for kind, cell, count, used, straight, manhattan, worst_cell, zone in table:
+        extra = () if taken is None else (used,)
+        rows.append((kind, cell, count) + extra + ("-" if straight is None else f"{straight:.1f}",
                      "-" if manhattan is None else f"{manhattan:.1f}", worst_cell, zone))
-    lines = columns(rows, {2, 3, 4}) + [""]
+    lines = columns(rows, set(range(2, len(rows[0]) - 2))) + [""]
     logic_counts = Counter(zone_of(x, west) for _, x, _ in logic)
     cluster_counts = Counter(cluster_zones.values())
     bounds = [start for _, start in ZONES[1:]] + [None]
@@ -466,18 +577,27 @@ def report_tables(table, cluster_zones, logic, west):
     for (zone, start), end in zip(ZONES, bounds):
         span = f"{start:.0f} to {end:.0f}" if end is not None else f"{start:.0f} to east edge"
         rows.append((zone, span, cluster_counts[zone], logic_counts[zone]))
-    return lines + columns(rows, {2, 3}) + [""]
+    lines += columns(rows, {2, 3}) + [""]
+    if taken:
+        rows = [("taken", "cell", "x (um)", "y (um)", "zone")]
+        for name in sorted(taken):
+            component = components[name]
+            rows.append((name, component.master, f"{component.x:.3f}", f"{component.y:.3f}",
+                         zone_of(centres[name][0], west)))
+        lines += columns(rows, {2, 3}) + [""]
+    return lines
 
 
-def write_table(path, spares, ties, components, centres, west):
+def write_table(path, spares, ties, components, centres, west, taken):
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["instance", "cell", "x_um", "y_um", "zone"])
+        writer.writerow(["instance", "cell", "x_um", "y_um", "zone"] + ([] if taken is None else ["taken"]))
         for name in sorted(list(spares) + list(ties)):
             component = components[name]
+            extra = [] if taken is None else ["yes" if name in taken else "no"]
             writer.writerow([name, component.master, f"{component.x:.3f}", f"{component.y:.3f}",
-                             zone_of(centres[name][0], west)])
+                             zone_of(centres[name][0], west)] + extra)
 
 
 def main():
@@ -488,21 +608,32 @@ def main():
     parser.add_argument("--share-min", type=float, default=0.009)
     parser.add_argument("--report", required=True)
     parser.add_argument("--table")
+    parser.add_argument("--taken", action="append", metavar="CHANGES_FILE",
+                        help="change file of a metal-only change already in the DEF; the spares that it connects "
+                             "or disconnects, and the ties that its reconnect lines load, count as taken. Give it "
+                             "once for each change in the order they were made. The table then gains a column "
+                             "taken (yes or no).")
     arguments = parser.parse_args()
 
     verdicts = Verdicts()
-    lines = [f"Spare cells of {arguments.def_file}", ""]
+    lines = [f"Spare cells of {arguments.def_file}"]
+    if arguments.taken:
+        lines.append(f"Taken by {' '.join(arguments.taken)}")
+    lines.append("")
     status = 0
     if arguments.table:
         Path(arguments.table).unlink(missing_ok=True)
     try:
+        edits = read_changes(arguments.taken) if arguments.taken else None
         masters = read_lef(arguments.lef)
         west, components, nets = read_def(arguments.def_file, masters)
-        spares, ties, centres, table, cluster_zones, logic = check(arguments, masters, west, components, nets,
-                                                                  verdicts)
-        lines += report_tables(table, cluster_zones, logic, west)
+        spares, ties, centres, table, cluster_zones, logic, taken = check(arguments, masters, west, components,
+                                                                         nets, edits, verdicts)
+        if edits is None:
+            taken = None
+        lines += report_tables(table, cluster_zones, logic, west, taken, components, centres)
         if arguments.table:
-            write_table(arguments.table, spares, ties, components, centres, west)
+            write_table(arguments.table, spares, ties, components, centres, west, taken)
     except (InputError, OSError) as error:
         verdicts.judge(False, f"input {error}")
         status = 2

@@ -13,6 +13,8 @@ REV2_COPIED   := rtl model tb design.json
 
 .PHONY: rev2-sources rev2-synth
 
+ifeq ($(FINAL_GIVEN),)
+
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
 # ------------------------------------------------------------------------------
@@ -74,10 +76,12 @@ $(REV2)/7_final.odb: $(REV2)/eco.stamp
 	    > $(REV2)/reports/eco_compare.rpt || { cat $(REV2)/reports/eco_compare.rpt; rm -f $@; exit 1; }
 	cat $(REV2)/reports/eco_compare.rpt
 
+endif
+
 # Every later step runs in revision 2's build, with its final stage taken as
 # built and the patched RTL as the design's.
-REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) VERIF=build/verif_rev2 RTL_FILES="$(REV2_RTL)" \
-    SPARES_TAKEN=$(REV2_CHANGES) -o $(REV2)/7_final.odb -o $(REV2)/1_synth.v
+REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) FINAL_GIVEN=1 VERIF=build/verif_rev2 RTL_FILES="$(REV2_RTL)" \
+    SPARES_TAKEN=$(REV2_CHANGES)
 
 .PHONY: rev2-eco rev2-final rev2-views
 rev2-eco: $(REV2)/7_final.odb
@@ -132,3 +136,72 @@ rev2-equiv: $(REV2)/7_final.odb $(REV2)/1_synth.v
 # against the changed layout's: it must fail on the changed points alone.
 rev2-equiv-base: rev2-equiv
 	$(call rev2_difference,base,$(BUILD)/1_synth.v,$(REV2)/equiv/netlist.v,$(REV2_POINTS))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+REV2_VIEWS   := $(REV2)/views
+REV2_HANDOFF := handoff/rev2
+REV2_HANDOFF_VIEWS := $(REV2_VIEWS)/$(DESIGN).lef:7_final:all:committed \
+    $(REV2_VIEWS)/$(DESIGN)_slow.lib:7_final:slow:committed $(REV2_VIEWS)/$(DESIGN)_fast.lib:7_final:fast:committed \
+    $(REV2_VIEWS)/$(DESIGN)_func.sdc:7_final:all:committed $(REV2_VIEWS)/$(DESIGN)_shift.sdc:7_final:all:committed \
+    $(REV2_VIEWS)/$(DESIGN)_capture.sdc:7_final:all:committed $(REV2_VIEWS)/$(DESIGN)_pins.csv:7_final:all:committed \
+    $(REV2_VIEWS)/$(DESIGN)_spares.csv:7_final:all:committed \
+    $(REV2_VIEWS)/$(DESIGN).v:7_final:all:checksum $(REV2)/$(DESIGN).gds:8_gds:all:checksum \
+    $(REV2)/7_final_slow.spef:7_final:slow:checksum $(REV2)/7_final_fast.spef:7_final:fast:checksum
+
+.PHONY: rev2-handoff rev2-check-handoff
+rev2-handoff: rev2-views
+	@mkdir -p $(REV2_HANDOFF)
+	cp $(REV2_VIEWS)/$(DESIGN).lef $(REV2_VIEWS)/$(DESIGN)_slow.lib $(REV2_VIEWS)/$(DESIGN)_fast.lib \
+	    $(REV2_VIEWS)/$(DESIGN)_func.sdc $(REV2_VIEWS)/$(DESIGN)_shift.sdc $(REV2_VIEWS)/$(DESIGN)_capture.sdc \
+	    $(REV2_VIEWS)/$(DESIGN)_pins.csv $(REV2_VIEWS)/$(DESIGN)_spares.csv $(REV2_HANDOFF)/
+	python3 scripts/manifest.py --view $(REV2_HANDOFF_VIEWS) --out $(REV2_HANDOFF)/MANIFEST
+
+rev2-check-handoff: rev2-views
+	python3 scripts/manifest.py --view $(REV2_HANDOFF_VIEWS) --check $(REV2_HANDOFF)/MANIFEST
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off command, the layout checks, the scan and unknown-value
+# simulations, and the proofs and compare points of the change.
+.PHONY: rev2-signoff rev2-checks
+rev2-checks: $(REV2)/7_final.odb $(REV2)/1_synth.v
+	@failed=0; \
+	$(REV2_MAKE) layout-checks || failed=$$((failed + 1)); \
+	$(REV2_MAKE) -k scan-shift scan-capture xcheck || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory rev2-equiv-base rev2-points rev2-check-handoff || failed=$$((failed + 1)); \
+	echo "rev2 checks: $$failed of 3 parts failed"; test $$failed -eq 0
+
+rev2-signoff: rev2-views rev2-final
+	@failed=0; \
+	signoff run $(REV2_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-rev2 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory rev2-checks || failed=$$((failed + 1)); \
+	echo "rev2 signoff: $$failed of 2 parts failed"; test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Revision 2's testbench on release 1.1's RTL
+# ------------------------------------------------------------------------------
+
+# The bench must fail there: on the ID in every run and on the event rule in
+# drift_rule.
+REV2_BENCH_BASE := $(REV2)/bench_base
+
+.PHONY: rev2-bench-base
+rev2-bench-base: $(REV2_DESIGN)
+	@rm -rf $(REV2_BENCH_BASE); mkdir -p $(REV2_BENCH_BASE)
+	python3 scripts/revision_design.py --design $(REV2_SRC)/design.json --root $(REV2_SRC) --sources-root . \
+	    --plusarg +cases=$(REV2_SRC)/tests/cases --out $(REV2_BENCH_BASE)/design.json
+	sed -e 's|^design *=.*|design = "$(REV2_BENCH_BASE)/design.json"|' -e 's|^include *=.*||' \
+	    signoff/$(DESIGN).rev2.toml > $(REV2_BENCH_BASE)/rev2.toml
+	printf 'name = "$(DESIGN)-rev2-bench-base"\ninclude = ["signoff/$(DESIGN).limits.toml", "signoff/$(DESIGN).block.toml", "$(REV2_BENCH_BASE)/rev2.toml"]\n' \
+	    > $(REV2_BENCH_BASE)/config.toml
+	@signoff run $(REV2_BENCH_BASE)/config.toml --only design,bench -j $(THREADS) --out build/signoff-rev2-bench-base \
+	    > $(REV2_BENCH_BASE)/signoff.log 2>&1; \
+	grep -E "^(PASS|FAIL) |^ +fail |^SIGNOFF" $(REV2_BENCH_BASE)/signoff.log | cut -c1-200; \
+	if grep -q "^FAIL  bench" $(REV2_BENCH_BASE)/signoff.log && grep -q "drift_rule" $(REV2_BENCH_BASE)/signoff.log; \
+	then echo "rev2 bench on release 1.1's RTL: refused"; \
+	else echo "rev2 bench on release 1.1's RTL: not refused on drift_rule"; exit 1; fi

@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--root", required=True, help="folder that holds the patched copy")
+    parser.add_argument("--sources-root", help="folder of the RTL, if not the copy's (such as . for the checkout's)")
     parser.add_argument("--plusarg", action="append", default=[],
                         help="added to every bench run, such as +cases=DIR")
     parser.add_argument("--out", required=True)
@@ -26,7 +27,7 @@ def main():
     root = arguments.root
 
     # Sources, bench and data of the copy
-    design["files"] = [moved(path, root) for path in design["files"]]
+    design["files"] = [moved(path, arguments.sources_root or root) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path, root) for path in bench["files"]]
     bench["data"] = [moved(path, root) for path in bench.get("data", [])]

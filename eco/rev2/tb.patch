@@ -178,7 +178,7 @@
      $display("ID 0x%08h, BAND_COUNT %0d", id_value, bands);
      started = 1'b1;
    endtask
-@@ -1818,6 +1914,27 @@
+@@ -1818,6 +1914,39 @@
      run_case("basic", frames_since_core_reset);
    endtask
  
@@ -186,6 +186,18 @@
 +  // and irq from the case
 +  task automatic test_drift_rule();
 +    initial_reset();
++    drift_rule_frames();
++  endtask
++
++  // The flat run takes the drift rule's frames after a reset of both
++  // domains, because the bench holds at most twelve runs.
++  task automatic test_flat_and_drift_rule();
++    test_flat();
++    full_reset();
++    drift_rule_frames();
++  endtask
++
++  task automatic drift_rule_frames();
 +    read_expect(REG_ID, {ID_PREFIX, 8'(bands)}, "ID of revision 2");
 +    for (int situation = 0; situation < RULE_SITUATIONS; situation++)
 +      rule_seen[situation] = 0;
@@ -206,7 +218,7 @@
    task automatic test_resets();
      int          serial;
      logic [31:0] value;
-@@ -2095,6 +2212,7 @@
+@@ -2095,6 +2224,7 @@
    initial begin : main
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("case=%s", case_choice));
@@ -214,7 +226,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", clk_period));
      clk_high    = $floor(clk_period * 500.0 + 0.5) / 1000.0;
-@@ -2113,7 +2231,8 @@
+@@ -2113,7 +2243,8 @@
        drift_reported[tile]   = 32'h0;
      end
      case (test_name)
@@ -224,7 +236,7 @@
        "wide", "errors":                                          watchdog_us = 5000.0;
        "ready":                                                   watchdog_us = 9000.0;
        "resets":                                                  watchdog_us = 12000.0;
-@@ -2139,19 +2258,20 @@
+@@ -2139,19 +2270,20 @@
      join_none
  
      case (test_name)
@@ -248,7 +260,7 @@
 +      "ready":      test_ready();
 +      "commit":     test_commit();
 +      "baseline":   test_baseline();
-+      "flat":       test_flat();
++      "flat":       test_flat_and_drift_rule();
 +      "errors":     test_errors();
 +      "resets":     test_resets();
 +      "blur":       test_blur();

@@ -346,8 +346,9 @@ check-tm2: $(BUILD)/$(DESIGN).gds
 	@mkdir -p $(CHECKS)
 	python3 scripts/tm2_spacing.py --gds $(BUILD)/$(DESIGN).gds --top $(DESIGN) --report $(CHECKS)/tm2_spacing.rpt
 
+FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 check-utilization:
-	python3 scripts/utilization.py --floorplan-def $(BUILD)/2_floorplan.def \
+	python3 scripts/utilization.py --floorplan-def $(FLOORPLAN_DEF) \
 	    $(if $(wildcard $(BUILD)/7_final.def),--final-def $(BUILD)/7_final.def) \
 	    --lef $(MACRO_LEFS) --report $(CHECKS)/utilization.rpt
 

@@ -79,9 +79,9 @@ $(REV2)/7_final.odb: $(REV2)/eco.stamp
 endif
 
 # Every later step runs in revision 2's build, with its final stage taken as
-# built and the patched RTL as the design's.
+# built, the patched RTL as the design's and the base's floorplan as its own.
 REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) FINAL_GIVEN=1 VERIF=build/verif_rev2 RTL_FILES="$(REV2_RTL)" \
-    SPARES_TAKEN=$(REV2_CHANGES)
+    SPARES_TAKEN=$(REV2_CHANGES) FLOORPLAN_DEF=$(BUILD)/2_floorplan.def
 
 .PHONY: rev2-eco rev2-final rev2-views
 rev2-eco: $(REV2)/7_final.odb

@@ -173,7 +173,7 @@ rev2-checks: $(REV2)/7_final.odb $(REV2)/1_synth.v
 	@failed=0; \
 	$(REV2_MAKE) layout-checks || failed=$$((failed + 1)); \
 	$(REV2_MAKE) -k scan-shift scan-capture xcheck || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory rev2-equiv-base rev2-points rev2-check-handoff || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory rev2-equiv-base rev2-points rev2-check-handoff rev2-bench-base || failed=$$((failed + 1)); \
 	echo "rev2 checks: $$failed of 3 parts failed"; test $$failed -eq 0
 
 rev2-signoff: rev2-views rev2-final
@@ -187,7 +187,7 @@ rev2-signoff: rev2-views rev2-final
 # ------------------------------------------------------------------------------
 
 # The bench must fail there: on the ID in every run and on the event rule in
-# drift_rule.
+# the flat run, which holds the drift rule's frames.
 REV2_BENCH_BASE := $(REV2)/bench_base
 
 .PHONY: rev2-bench-base
@@ -202,6 +202,7 @@ rev2-bench-base: $(REV2_DESIGN)
 	@signoff run $(REV2_BENCH_BASE)/config.toml --only design,bench -j $(THREADS) --out build/signoff-rev2-bench-base \
 	    > $(REV2_BENCH_BASE)/signoff.log 2>&1; \
 	grep -E "^(PASS|FAIL) |^ +fail |^SIGNOFF" $(REV2_BENCH_BASE)/signoff.log | cut -c1-200; \
-	if grep -q "^FAIL  bench" $(REV2_BENCH_BASE)/signoff.log && grep -q "drift_rule" $(REV2_BENCH_BASE)/signoff.log; \
-	then echo "rev2 bench on release 1.1's RTL: refused"; \
-	else echo "rev2 bench on release 1.1's RTL: not refused on drift_rule"; exit 1; fi
+	rule=$$(cat build/signoff-rev2-bench-base/bench/run.test=flat*.log 2>/dev/null | grep -c "BENCH FAIL .*drift rule, tile"); \
+	if grep -q "^FAIL  bench" $(REV2_BENCH_BASE)/signoff.log && [ "$$rule" -gt 0 ]; \
+	then echo "rev2 bench on release 1.1's RTL: refused, $$rule tiles against the drift rule in the flat run"; \
+	else echo "rev2 bench on release 1.1's RTL: not refused on the drift rule"; exit 1; fi

@@ -17,8 +17,10 @@ asynchronous to ``clk``). The block is a 4:1 rectangle placed in the channel
 between the ISP back end to the north and the statistics DMA to the south.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
-Release 1.1's layout is run 21's, with its rows in segments and spare
-cells for metal-only changes (section 10). It passed a whole sign-off run
+Release 1.2 is revision 2 of the block, made on release 1.1's layout in
+the metal and via layers alone (section 11). Release 1.1's layout is run
+21's, with its rows in segments and spare cells for metal-only changes
+(section 10). It passed a whole sign-off run
 with the kit's whole DRC deck (SIGNOFF PASS, ``signoff/fescue_dfm_deck.toml``)
 and the release's own sign-off runs (README, section 2). The outline, pins
 and pin order are those of run 20, which was frozen. Each measured figure
@@ -29,7 +31,8 @@ specification and of the interface document.
 ================
 
 The views are built from the final layout by the Makefile and kept in the
-folder ``handoff/``. They are given in the following table.
+folder ``handoff/``, and those of revision 2 in ``handoff/rev2/`` (section
+11). They are given in the following table.
 
 ==================== ========================== =================================== ============
 View                 File                       Corner                              Committed
@@ -450,9 +453,11 @@ A metal-only change is made in the following order.
    a copy of the frozen RTL. Its testbench changes go in the same patch.
 2. The change is mapped onto spares by name in a change file, one edit a line
    (``connect INSTANCE PIN NET``, ``connect INSTANCE PIN new:NAME``,
-   ``disconnect INSTANCE PIN``). Only spares may be reconnected, and a used
-   input must leave its tie first. A spare flip-flop joins the clock tree and
-   a scan chain as the specification, section 10.5, describes.
+   ``disconnect INSTANCE PIN``, and ``reconnect INSTANCE PIN NET`` for a data
+   input of a logic cell). Only spare pins may be connected or disconnected,
+   and a used input must leave its tie first. A logic cell keeps its place
+   and size, and only its inputs may move. A spare flip-flop joins the clock
+   tree and a scan chain as the specification, section 10.5, describes.
 3. ``make eco ECO_CHANGES=FILE`` reads the release's final database, applies
    the edits and reroutes only the touched nets (stage ``8_eco``). No cell is
    added, removed, moved or resized, and no fill changes. The stage refuses
@@ -461,20 +466,71 @@ A metal-only change is made in the following order.
    changed, with no router or antenna violation.
 4. The changed layout is signed off in a configuration of its own with the
    same limits and a ``[frozen]`` table whose start is the release's final
-   database, with ``keep = ["base_layers", "pins", "pin_order", "outline"]``,
-   ``layers`` set to the routing layers Metal2 to TopMetal1 and their vias,
-   and ``except = ["spare_c*"]`` with the reason that the change takes those
-   spares. Its ``equiv`` check compares the changed layout with the
-   resynthesized RTL.
+   database. It keeps ``base_layers``, ``netlist``, ``pins``, ``pin_order``,
+   ``outline`` and, where no spare flip-flop is taken, ``clock_tree``. The
+   command holds the wires of the layers named under ``layers`` unchanged, so
+   these are the layers that the change does not route on. ``except`` names
+   the spares taken and the logic cells whose inputs moved, as the netlist
+   item reports them, with the reason. Its ``equiv`` check compares the
+   changed layout with the resynthesized RTL.
 
 ``make eco-spare-test`` runs a neutral change of this kind on the final
 layout at every ``make signoff``: one spare inverter of cluster 10 takes a
 register output as its input and drives a spare NAND2. The compare passes
-with exactly the three named nets changed and no router violation. The
-``[frozen]`` configuration of step 4 has not been written or run, because no
-functional change has been made yet.
+with exactly the three named nets changed and no router violation. Revision
+2 is the first functional change made in this way (section 11).
 
-11 Left to the chip and not checked
+11 Revision 2
+=============
+
+Revision 2 is release 1.2. It changes two functions at the registers and
+nothing at the pins (specification, sections 5.2 and 13), and it was made on
+release 1.1's layout in the metal and via layers alone (``runs/rev2.rst``).
+The changes seen by software are given in the following table.
+
+=================== ====================================== ======================================
+Item                Revision 1 (release 1.1)               Revision 2 (release 1.2)
+=================== ====================================== ======================================
+ID (0x000)          ``0x4644_01nn``                        ``0x4644_02nn``
+Drift event         ``|DRIFT_S'| > SHARP_LIMIT`` or        ``DRIFT_S' > SHARP_LIMIT`` or
+                    ``|DRIFT_W'| > WIDTH_LIMIT``           ``DRIFT_W' > WIDTH_LIMIT``
+R0 EVENT, STATUS    follow the event rule                  follow the event rule
+DRIFT and ``irq``
+=================== ====================================== ======================================
+
+Software reads the revision from ID bits 15:8 (1 or 2) and keeps BAND_COUNT
+in bits 7:0 as before. A driver that must serve both revisions needs no
+other register, since the drift fields of R2 are the same in both and hold
+the sign. With the reset limits of 0x7FFF, revision 2 never raises a drift
+event, while revision 1 raised one for a drift clamped to -32768.
+
+The change takes the NAND2 and the MUX2 of spare cluster c098 (at x = 1261
+to 1272 um, y = 813 to 820 um) for ID bits 8 and 9, and ties one input of the
+drift event's NOR2 low with a tie of cluster c104. It adds, removes, moves
+and resizes no cell and changes no fill, and it reroutes 12 nets on Metal1 to
+Metal5. The hand-off spare table of revision 2 marks these three as taken.
+
+The views of revision 2 are kept in ``handoff/rev2/``, beside release 1.1's,
+with their own manifest, which also holds the checksums of both corners'
+SPEF. They were compared with release 1.1's as given in the following table.
+
+====================== ===========================================================
+View                   Revision 2 against release 1.1
+====================== ===========================================================
+Abstract (LEF)         identical, byte for byte
+Pin table              identical, byte for byte
+SDC of three modes     identical, byte for byte
+Timing model, slow     20,396 of 53,668 values differ, by 3.2 ps at most
+Timing model, fast     20,012 of 53,800 values differ, by 2.1 ps at most
+Netlist, GDS, SPEF     new checksums
+====================== ===========================================================
+
+An integrator therefore redoes nothing at the pins, in the floorplan or in
+the chip's routing. The chip's GDS merge, DRC and LVS take the new GDS and
+netlist, and the chip's timing takes the new models or the new SPEF. The
+drivers and any software that counts drift events must follow the new rule.
+
+12 Left to the chip and not checked
 ===================================
 
 The items that the block leaves to the chip, or that were not checked on the

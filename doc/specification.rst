@@ -747,20 +747,20 @@ the derates.
 Spare cells are placed for metal-only changes. They sit in clusters, and
 every cluster holds the same mix, given in the following table.
 
-================== ======== ======================================
-Cell               Number   Use
-================== ======== ======================================
-``sg13g2_inv_2``   2        inverter
-``sg13g2_buf_2``   1        buffer
-``sg13g2_nand2_1`` 1        NAND2
-``sg13g2_nor2_1``  1        NOR2
-``sg13g2_a21oi_1`` 1        AND-OR, inverted
-``sg13g2_o21ai_1`` 1        OR-AND, inverted
-``sg13g2_xor2_1``  1        XOR2
-``sg13g2_mux2_1``  1        MUX2
-``sg13g2_sdfrbpq_1`` 1      scan flip-flop with reset
-``sg13g2_tielo``   3        ties of the cluster's 23 inputs
-================== ======== ======================================
+==================== ======== ======================================
+Cell                 Number   Use
+==================== ======== ======================================
+``sg13g2_inv_2``     2        inverter
+``sg13g2_buf_2``     1        buffer
+``sg13g2_nand2_1``   1        NAND2
+``sg13g2_nor2_1``    1        NOR2
+``sg13g2_a21oi_1``   1        AND-OR, inverted
+``sg13g2_o21ai_1``   1        OR-AND, inverted
+``sg13g2_xor2_1``    1        XOR2
+``sg13g2_mux2_1``    1        MUX2
+``sg13g2_sdfrbpq_1`` 1        scan flip-flop with reset
+``sg13g2_tielo``     3        ties of the cluster's 23 inputs
+==================== ======== ======================================
 
 Instances are named ``spare_cNNN_KIND_I`` (for example ``spare_c010_nand2_0``)
 and their ties ``spare_cNNN_tie_I`` on the nets ``spare_cNNN_tie_I_lo``. Every

@@ -2,9 +2,9 @@
 .. rev2.rst : revision 2, a metal-only change of release 1.1
 .. ============================================================================
 
-==================================================
+===================================================
 Run record: revision 2 on release 1.1's spare cells
-==================================================
+===================================================
 
 Revision 2 changes the drift event to fire on a loss of sharpness or a growth
 of edge width alone, and sets the revision field of ID to 2 (specification,

@@ -76,6 +76,8 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 21         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   drc_deck.rst
 21         record     +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
 21         release    +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
+R2         change     +0.488     0.000    +0.106    0        0     3 619 850   rev2.rst
+R2         record     +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -96,6 +98,13 @@ capture mode's (the functional mode's is +0.107 ns). Run 21a is run 21's layout 
 out the routed clock tree (``runs/spares.rst``). Run 21's area includes the
 spare cells and their ties. Two earlier builds with spares, before the
 fixes of the spare plan and the lead search, were not kept.
+
+R2 is revision 2, release 1.2: run 21's final database changed in metal by
+``eco/rev2/changes.txt``. Its change row is the flow's timing of the changed
+layout on the sign-off parasitics, and its record row the ``--record`` run of
+``signoff/fescue_dfm_rev2.toml`` on the main build, whose figures were
+committed at ``8d43385``. The hold figure of the record row is the capture
+mode's (the functional mode's is +0.107 ns).
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

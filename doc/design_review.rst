@@ -469,3 +469,20 @@ changes are made. Each entry gives the run or check that shows its state.
      - ``make check-spares`` and ``make check-spares-bad``,
        ``make eco-spare-test`` and ``make eco-spare-bad``,
        ``handoff/fescue_dfm_spares.csv``
+   * - F1
+     - ``runs/worst_paths.rst`` still held run 20's paths after release
+       1.1's layout replaced run 20's.
+     - low
+     - Fixed. The record holds run 21's worst paths by mode and corner,
+       each with its class, and revision 2's stand beside it.
+     - ``runs/worst_paths.rst``, ``runs/worst_paths_rev2.rst``
+   * - F2
+     - Sign-off put 3.8 mW more power into the clock network of run 21
+       than of run 20, and the cause was not traced.
+     - low
+     - Traced, no fix needed. About 3.5 mW is the routed evening step that
+       run 21 dropped to keep the SRAM clock leads in their window, which
+       had sized 1,185 tree buffers down one step. The rest comes from the
+       trees built on two placements. The sinks are the same and the spare
+       flip-flops draw no dynamic power. Release 1.1's layout is unchanged.
+     - ``runs/clock_power.rst``

@@ -71,3 +71,29 @@ committed = "handoff/rev2/fescue_dfm_pins.csv"
 [[rebuilt]]
 built     = "$build/views/fescue_dfm_spares.csv"
 committed = "handoff/rev2/fescue_dfm_spares.csv"
+
+# ------------------------------------------------------------------------------
+# Targets of the change
+# ------------------------------------------------------------------------------
+
+# The frozen figures of a metal-only change. The router reroutes the 12 nets
+# that the change file touches and moves the wires of three neighbours.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 15

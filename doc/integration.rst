@@ -507,8 +507,10 @@ event, while revision 1 raised one for a drift clamped to -32768.
 The change takes the NAND2 and the MUX2 of spare cluster c098 (at x = 1261
 to 1272 um, y = 813 to 820 um) for ID bits 8 and 9, and ties one input of the
 drift event's NOR2 low with a tie of cluster c104. It adds, removes, moves
-and resizes no cell and changes no fill, and it reroutes 12 nets on Metal1 to
-Metal5. The hand-off spare table of revision 2 marks these three as taken.
+and resizes no cell and changes no fill. It touches 12 nets, and the router
+also moved the wires of three neighbouring nets, all on Metal1 to Metal5.
+The hand-off spare table of revision 2 marks the two spares and the tie as
+taken.
 
 The views of revision 2 are kept in ``handoff/rev2/``, beside release 1.1's,
 with their own manifest, which also holds the checksums of both corners'

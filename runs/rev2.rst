@@ -101,7 +101,8 @@ of 24 items: the same 598,629 components in the same places, the same pins
 and supply nets, and no net changed outside the 12 named. The router moved
 the wires of three neighbouring nets to make way (``net17390``,
 ``u_apb_registers.staging[217]`` and ``[228]``) without changing their
-pins. A second run of the stage gave the same DEF, byte for byte. The wire
+pins, so the sign-off command's frozen check counts 15 nets rerouted. A
+second run of the stage gave the same DEF, byte for byte. The wire
 lengths of the touched nets are given in the following table.
 
 =============================== ============ ============ =========================

@@ -105,7 +105,7 @@ define rev2_difference
 	rm -rf $(REV2)/equiv_$(1); mkdir -p $(REV2)/equiv_$(1)/in
 	python3 scripts/remove_ports.py --port scan_out $(2) $(REV2)/equiv_$(1)/in/synth.v
 	python3 scripts/remove_ports.py --port scan_out $(3) $(REV2)/equiv_$(1)/in/net.v
-	cp $(BUILD)/equiv/rtl/in/ref.v.boxes $(REV2)/equiv_$(1)/in/ref.v.boxes
+	cp $(REV2)/equiv/rtl/in/ref.v.boxes $(REV2)/equiv_$(1)/in/ref.v.boxes
 	$(call write_equiv_job,$(EQUIV_LAYOUT_JOB),$(REV2)/equiv_$(1)/in/job.yaml)
 	$(call run_equiv,$(realpath $(REV2))/equiv_$(1),$(realpath $(REV2))/equiv_$(1)/run.log) \
 	    && { echo "rev2 $(1): the netlists were proved equal"; exit 1; } || true
@@ -115,9 +115,9 @@ endef
 .PHONY: rev2-points rev2-points-bad rev2-equiv rev2-equiv-base
 
 # Release 1.1's synthesized netlist against the patched RTL's: the points
-# that the change file must change.
-rev2-points: $(REV2)/1_synth.v $(BUILD)/1_synth.v
-	@test -f $(BUILD)/equiv/rtl/in/ref.v.boxes || $(MAKE) --no-print-directory equiv
+# that the change file must change. The macros' boxes come from revision 2's
+# own proof.
+rev2-points: rev2-equiv
 	$(call rev2_difference,points,$(REV2)/1_synth.v,$(BUILD)/1_synth.v,$(REV2_POINTS))
 
 # The same proof with one expected point left out must be refused.
@@ -173,7 +173,7 @@ rev2-checks: $(REV2)/7_final.odb $(REV2)/1_synth.v
 	@failed=0; \
 	$(REV2_MAKE) layout-checks || failed=$$((failed + 1)); \
 	$(REV2_MAKE) -k scan-shift scan-capture xcheck || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory rev2-equiv-base rev2-points rev2-check-handoff rev2-bench-base || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k rev2-equiv-base rev2-points rev2-check-handoff rev2-bench-base || failed=$$((failed + 1)); \
 	echo "rev2 checks: $$failed of 3 parts failed"; test $$failed -eq 0
 
 rev2-signoff: rev2-views rev2-final

@@ -16,11 +16,18 @@ parser.add_argument("--check", help="manifest whose uncommitted views are checke
 arguments = parser.parse_args()
 
 
+# A SPEF header holds the time of its writing, so that line is left out of
+# the file's checksum.
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            digest.update(block)
+        if Path(path).suffix == ".spef":
+            for line in file:
+                if not line.startswith(b"*DATE "):
+                    digest.update(line)
+        else:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
     return digest.hexdigest()
 
 

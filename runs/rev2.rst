@@ -175,3 +175,43 @@ item reports. It passed 9 of 9 items::
 
   PASS  frozen       9 of 9 items passed, 186 s
           note: netlist: frozen.except allows 6 changes
+
+8 Sign-off
+==========
+
+``signoff run signoff/fescue_dfm_rev2.toml --record`` on the main build
+ended SIGNOFF PASS with 31 checks passed in 31 min 26 s and wrote revision
+2's 15 figures into ``runs/signoff.csv``. The ``--release`` run from a clean
+clone at ``df28cf2``, after release 1.1's own, ended as follows::
+
+  PASS  frozen       9 of 9 items passed, 572 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fescue_dfm-rev2: 32 passed; not applicable: levels, faults
+
+The figures of the two revisions are given in the following table, from
+their runs in the same release run.
+
+============================== ============== ==============
+Figure                         Release 1.1    Revision 2
+============================== ============== ==============
+Setup, func, slow              +0.487 ns      +0.487 ns
+Hold, func and shift, fast     +0.107 ns      +0.107 ns
+Hold, capture, fast            +0.056 ns      +0.056 ns
+Power, workload, typical       223.7 mW       223.7 mW
+Static drop, sign-off          0.041%         0.041%
+Synthesized cells              105,641        105,401
+Wire length                    7,484,470 um   7,484,910 um
+Mutants caught                 29/30, 18/20   29/30, 18/20
+============================== ============== ==============
+
+The spare check on revision 2 counts the three taken cells as used. The
+reach left for the next change is that of release 1.1 for every kind but the
+MUX2, whose worst distance grew from 188.2 to 196.3 um (``rebuffer6577`` in
+the consumers zone). The 200.8 to 205.0 um item of ``rebuffer1459`` stays
+listed, since no metal-only change can move a spare.
+
+Not checked on revision 2: the Liberty models in a wrapper (release 1.1's
+check was not run again, and the models differ by 3.2 ps at most), the
+flow's correlation with sign-off, and the drift rule at a GAIN_SHIFT other
+than 0 in the directed frames.

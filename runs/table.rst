@@ -78,6 +78,7 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 21         release    +0.487     0.000    +0.056    n/a      0     3 619 850   spares.rst
 R2         change     +0.488     0.000    +0.106    0        0     3 619 850   rev2.rst
 R2         record     +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
+R2         release    +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -103,8 +104,10 @@ R2 is revision 2, release 1.2: run 21's final database changed in metal by
 ``eco/rev2/changes.txt``. Its change row is the flow's timing of the changed
 layout on the sign-off parasitics, and its record row the ``--record`` run of
 ``signoff/fescue_dfm_rev2.toml`` on the main build, whose figures were
-committed at ``8d43385``. The hold figure of the record row is the capture
-mode's (the functional mode's is +0.107 ns).
+committed at ``8d43385``. Its release row is the ``--release`` run of
+``signoff/fescue_dfm_rev2.toml`` within ``make signoff`` from a clean clone at
+``df28cf2``. The hold figure of both rows is the capture mode's (the
+functional mode's is +0.107 ns).
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -44,3 +44,18 @@ fescue_dfm-rev2,setup_slack_ns,0.487318
 fescue_dfm-rev2,synth_cells,105401
 fescue_dfm-rev2,timed_endpoints,123703
 fescue_dfm-rev2,wire_length_um,7.48491e+06
+fescue_dfm-rev2-deck,bench_cycles,149550
+fescue_dfm-rev2-deck,bench_pixels_per_cycle,2
+fescue_dfm-rev2-deck,cell_area_um2,2.16795e+06
+fescue_dfm-rev2-deck,core_area_um2,5.49279e+06
+fescue_dfm-rev2-deck,die_area_um2,5.61178e+06
+fescue_dfm-rev2-deck,excepted_endpoints,20346
+fescue_dfm-rev2-deck,exceptions,21
+fescue_dfm-rev2-deck,hold_slack_ns,0.055726
+fescue_dfm-rev2-deck,max_delays_ns,7.843
+fescue_dfm-rev2-deck,period_ns,7.843
+fescue_dfm-rev2-deck,power_mw,223.692
+fescue_dfm-rev2-deck,setup_slack_ns,0.487318
+fescue_dfm-rev2-deck,synth_cells,105401
+fescue_dfm-rev2-deck,timed_endpoints,123703
+fescue_dfm-rev2-deck,wire_length_um,7.48491e+06

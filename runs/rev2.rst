@@ -211,7 +211,18 @@ MUX2, whose worst distance grew from 188.2 to 196.3 um (``rebuffer6577`` in
 the consumers zone). The 200.8 to 205.0 um item of ``rebuffer1459`` stays
 listed, since no metal-only change can move a spare.
 
+Because revision 2's metal differs from release 1.1's, the whole-deck
+configuration ran on its GDS too (``signoff/fescue_dfm_rev2_deck.toml``,
+``--out build/signoff-rev2-deck``)::
+
+  PASS  drc          3 of 3 items passed, 5290 s
+          note: density was not checked
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS fescue_dfm-rev2-deck: 31 passed; not applicable: levels, faults, record
+
+It ran the kit's 862 rules with no marker and took 88 min 27 s in all.
+
 Not checked on revision 2: the Liberty models in a wrapper (release 1.1's
 check was not run again, and the models differ by 3.2 ps at most), the
 flow's correlation with sign-off, and the drift rule at a GAIN_SHIFT other
-than 0 in the directed frames.
+than 0 in the directed frames, and the density rules, which are the chip's.

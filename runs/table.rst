@@ -79,6 +79,7 @@ Run        Stage      WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (um2)  R
 R2         change     +0.488     0.000    +0.106    0        0     3 619 850   rev2.rst
 R2         record     +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 R2         release    +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
+R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -106,7 +107,9 @@ layout on the sign-off parasitics, and its record row the ``--record`` run of
 ``signoff/fescue_dfm_rev2.toml`` on the main build, whose figures were
 committed at ``8d43385``. Its release row is the ``--release`` run of
 ``signoff/fescue_dfm_rev2.toml`` within ``make signoff`` from a clean clone at
-``df28cf2``. The hold figure of both rows is the capture mode's (the
+``df28cf2``, and its whole-deck row the run of
+``signoff/fescue_dfm_rev2_deck.toml`` on the main build at ``2707d99``. The
+hold figure of these rows is the capture mode's (the
 functional mode's is +0.107 ns).
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM

@@ -532,8 +532,10 @@ Revision 2 was signed off in a configuration of its own
 ``--release`` run of release 1.2 from a clean clone it ended SIGNOFF PASS
 with 32 checks passed, among them the frozen check against release 1.1's
 final layout (9 of 9) and its goals of no cell added, removed, resized or
-moved (README, section 2). Its timing, power, drop, LVS and DRC figures
-equal release 1.1's, so sections 5 to 9 hold for both revisions.
+moved (README, section 2). Its whole-deck configuration
+(``signoff/fescue_dfm_rev2_deck.toml``) also ended SIGNOFF PASS, with the
+kit's 862 DRC rules and no marker. Its timing, power, drop, LVS and DRC
+figures equal release 1.1's, so sections 5 to 9 hold for both revisions.
 
 An integrator therefore redoes nothing at the pins, in the floorplan or in
 the chip's routing. The chip's GDS merge, DRC and LVS take the new GDS and

@@ -430,8 +430,7 @@ check-utilization-bad:
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
-              check-utilization-bad check-pins-bad check-scan-enable-bad check-spares-bad check-spares-taken-bad eco-spare-bad \
-              rev2-points-bad
+              check-utilization-bad check-pins-bad check-scan-enable-bad check-spares-bad check-spares-taken-bad eco-spare-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \
@@ -521,35 +520,29 @@ xcheck-bad:
 # Sign-off and CI
 # ------------------------------------------------------------------------------
 
-# From a clean checkout this builds every stage, the GDS and the views first,
-# then revision 2 on that layout (make/rev2.mk). Every part runs, and the
-# target fails if any of them did. SIGNOFF_ARGS can add --record.
+# From a clean checkout this builds every stage, the GDS and the views first.
+# Every part runs, and the target fails if any of them did. SIGNOFF_ARGS can
+# add --record or --release.
 SIGNOFF_ARGS ?=
 signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory rev2-signoff || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 4 parts failed"; test $$failed -eq 0
+	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:
 	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
-# Revision 2 is made on the final layout of this run and proved there.
-CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases scan-capture-bad \
-            rev2-equiv-base rev2-points
+CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases scan-capture-bad
 
 ci:
 	-$(MAKE) final
 	@passed=0; failed=0; \
 	if signoff run $(SIGNOFF) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci-bench; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: sign-off bench"; fi; \
-	if $(MAKE) --no-print-directory rev2-sources \
-	    && signoff run $(REV2_SIGNOFF) --only lock,design,bench -j $(THREADS) --out build/signoff-ci-rev2-bench; \
-	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: revision 2 sign-off bench"; fi; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \

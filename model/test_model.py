@@ -287,6 +287,47 @@ def test_tile_statistics_and_drift_word():
         assert (kept.drift_s, kept.drift_w) == (16, -16)
 
 
+DRIFT_EVENT_CASES = (
+    # limits, DRIFT_S', DRIFT_W', event
+    ((100, 300), 100, 300, False),
+    ((100, 300), 101, 0, True),
+    ((100, 300), 0, 301, True),
+    ((100, 300), -101, -301, False),
+    ((100, 300), -101, 301, True),
+    ((100, 300), 101, -301, True),
+    ((0, 0), 0, 0, False),
+    ((0, 0), -1, -1, False),
+    ((0, 0), 0, 1, True),
+    ((0x7FFF, 0x7FFF), 32767, -32768, False),
+)
+
+
+def test_drift_event_compares_signed_drift():
+    sums = fm.TileSums(1000, (500, 250, 1000, 2000, 900), 9216, 10, 300)
+    regs = {fm.REG_WEIGHT_A: 0x04030201, fm.REG_WEIGHT_B: 0xFF,
+            fm.REG_DRIFT: 0}
+    sharp = fm.tile_statistics(sums, fm.decode_config(regs, 4), 0).sharp
+    mean_w = (65536 * 300) // 1280
+    for limits, drift_s, drift_w, event in DRIFT_EVENT_CASES:
+        regs[fm.REG_DRIFT_LIMIT] = (limits[1] << 16) | limits[0]
+        cfg = fm.decode_config(regs, 4)
+
+        # BASE_S 0xFFFF and BASE_W 0xFFFF reach the clamps
+        base_s = 0xFFFF if drift_s == 32767 else sharp + drift_s
+        base_w = 0xFFFF if drift_w == -32768 else mean_w - drift_w
+        result = fm.tile_statistics(sums, cfg, (base_w << 16) | base_s)
+        assert (result.drift_s, result.drift_w, result.event) == \
+            (drift_s, drift_w, event), (limits, drift_s, drift_w)
+
+    # No data keeps a drift past the limits without an event
+    regs[fm.REG_DRIFT_LIMIT] = 0
+    empty = fm.TileSums(1000, (5,) * 5, 9216, 0, 0)
+    kept = fm.tile_statistics(empty, fm.decode_config(regs, 4),
+                              0x7FFF_7FFF_0000_0000)
+    assert kept.no_data and not kept.event
+    assert (kept.drift_s, kept.drift_w) == (32767, 32767)
+
+
 def test_sharp_saturates_and_uses_only_present_bands():
     sums = fm.TileSums(10, (10,) * 5, 9216, 1, 1)
     weights = {fm.REG_WEIGHT_A: 0xFFFFFFFF, fm.REG_WEIGHT_B: 0xFF}

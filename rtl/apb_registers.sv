@@ -122,7 +122,7 @@ module apb_registers #(
   localparam logic [11:0] ADDRESS_BASE_RDATA_LO = 12'h08C;
   localparam logic [11:0] ADDRESS_BASE_RDATA_HI = 12'h090;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4644_0100 | 32'(BAND_COUNT);
+  localparam logic [31:0] IDENTIFIER = 32'h4644_0200 | 32'(BAND_COUNT);
 
   // --------------------------------------------------------------------------
   // APB pin registers

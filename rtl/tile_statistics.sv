@@ -437,12 +437,13 @@ module tile_statistics #(
     return value[16] ? 16'h8000 : 16'h7FFF;
   endfunction
 
+  // Revision 2: only a drift towards defocus or shift passes its limit
   function automatic logic exceeds(input logic [15:0] value, input logic [14:0] limit);
     logic signed [16:0] wide;
     logic signed [16:0] bound;
     wide  = {value[15], value};
     bound = {2'b00, limit};
-    return (wide > bound) | (wide < -bound);
+    return wide > bound;
   endfunction
 
   logic [15:0] base_s;

@@ -1,10 +1,10 @@
 # ==============================================================================
-# fescue_dfm.block.toml : sign-off settings that every revision shares
+# fescue_dfm.block.toml : sign-off settings of the block
 # ==============================================================================
 
-# The block's macros, modes, port budgets, scan, structure and crossings. Each
-# revision's file (fescue_dfm.rev1.toml, fescue_dfm.rev2.toml) adds its design,
-# files and views, and each top file its DRC rules and name.
+# The block's macros, modes, port budgets, scan, structure and crossings.
+# fescue_dfm.views.toml adds the design, files and views, and each top file
+# its DRC rules and name.
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -105,3 +105,18 @@ min    = 2.0
 [[goal]]
 figure = "die_area_um2"
 max    = 5611782
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The activity comes from the testbench's workload run: four frames of growing
+# blur at two pixels per cycle with the minimum frame gap, over the whole run.
+[power]
+workload = "test=workload"
+
+# Power at the typical corner on that workload: about 10% below the 223.7 mW
+# of release 1.1's layout
+[[goal]]
+figure = "power_mw"
+max    = 200.0

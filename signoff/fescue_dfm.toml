@@ -2,7 +2,7 @@
 # fescue_dfm.toml : sign-off configuration of the Fescue-DFM block
 # ==============================================================================
 
-include = ["signoff/fescue_dfm.limits.toml", "signoff/fescue_dfm.block.toml", "signoff/fescue_dfm.rev1.toml"]
+include = ["signoff/fescue_dfm.limits.toml", "signoff/fescue_dfm.block.toml", "signoff/fescue_dfm.views.toml"]
 
 # Every tool's time-out doubled: the whole run's slowest checks (DRC in tiles,
 # the RTL check) ran close to their plain time-outs on this 5.6 mm2 core.

@@ -7,7 +7,7 @@
 # the chip's (doc/integration.rst).
 
 name    = "fescue_dfm-deck"
-include = ["signoff/fescue_dfm.limits.toml", "signoff/fescue_dfm.block.toml", "signoff/fescue_dfm.rev1.toml"]
+include = ["signoff/fescue_dfm.limits.toml", "signoff/fescue_dfm.block.toml", "signoff/fescue_dfm.views.toml"]
 
 # With the rows in segments the slowest part takes 49 minutes (run 21), and
 # the whole run 1 h 26 min. Patience 3 is kept from the uncut rows, whose

@@ -1,5 +1,5 @@
 # ==============================================================================
-# fescue_dfm.rev1.toml : design, files and views of revision 1
+# fescue_dfm.views.toml : design, files and hand-off views
 # ==============================================================================
 
 design  = "design.json"

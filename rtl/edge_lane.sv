@@ -226,6 +226,31 @@ module edge_lane #(
         end
     end
 
+    always_ff @(posedge pipeline_clk) begin
+        for (int s = 6; s <= 14; s++) begin
+            candidate[s] <= candidate[s - 1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Candidate clocks of stages 6 to 14
+    // ------------------------------------------------------------------------
+
+    // Stage s loads only when candidate[s - 1] brings an edge candidate into
+    // it, and holds otherwise. Its registers are read only under candidate[s]
+    // (the assertions at the end of the module check this). Each gate sits
+    // below the lane gate, so its enable comes straight from a tag register.
+    logic stage_clk [6:14];
+
+    for (genvar s = 6; s <= 14; s++) begin : g_stage_gate
+        clock_gate u_clock_gate (
+            .clk         (pipeline_clk),
+            .enable      (candidate[s - 1]),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk[s])
+        );
+    end
+
     // ------------------------------------------------------------------------
     // Stages 6 to 9: parabolic fit, q = floor(8 |n| / d)
     // ------------------------------------------------------------------------
@@ -239,17 +264,24 @@ module edge_lane #(
     logic        fit_bit1 [8:9];
     logic        fit_bit0;
     logic [3:0]  fit_quotient;
+    logic [15:0] slope_remainder_now;
 
     assign slope_reaches = {2'b00, slope} >= divisor[5];
     assign fit_quotient  = {fit_bit3[9], fit_bit2[9], fit_bit1[9], fit_bit0};
 
-    always_ff @(posedge pipeline_clk) begin
-        fit_bit3[6] <= slope_reaches;
+    always_comb begin
         if (slope_reaches) begin
-            slope_remainder[6] <= {2'b00, slope} - divisor[5];
+            slope_remainder_now = {2'b00, slope} - divisor[5];
         end else begin
-            slope_remainder[6] <= {2'b00, slope};
+            slope_remainder_now = {2'b00, slope};
         end
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+        fit_bit3[6]        <= slope_reaches;
+        slope_remainder[6] <= slope_remainder_now;
+        divisor[6]         <= divisor[5];
+        slope_negative[6]  <= slope_negative[5];
     end
 
     logic [16:0] fit_step [7:9];
@@ -260,27 +292,33 @@ module edge_lane #(
         end
     end
 
-    always_ff @(posedge pipeline_clk) begin
-        divisor[6] <= divisor[5];
-        for (int s = 7; s <= 8; s++) begin
+    for (genvar s = 7; s <= 8; s++) begin : g_fit_remainder
+        always_ff @(posedge stage_clk[s]) begin
             slope_remainder[s] <= fit_step[s][15:0];
             divisor[s]         <= divisor[s - 1];
         end
-        for (int s = 7; s <= 9; s++) begin
-            fit_bit3[s] <= fit_bit3[s - 1];
-        end
-        fit_bit2[7] <= fit_step[7][16];
-        fit_bit2[8] <= fit_bit2[7];
-        fit_bit2[9] <= fit_bit2[8];
-        fit_bit1[8] <= fit_step[8][16];
-        fit_bit1[9] <= fit_bit1[8];
-        fit_bit0    <= fit_step[9][16];
-        for (int s = 6; s <= 9; s++) begin
+    end
+
+    for (genvar s = 7; s <= 9; s++) begin : g_fit_sign
+        always_ff @(posedge stage_clk[s]) begin
+            fit_bit3[s]       <= fit_bit3[s - 1];
             slope_negative[s] <= slope_negative[s - 1];
         end
-        for (int s = 6; s <= 14; s++) begin
-            candidate[s] <= candidate[s - 1];
-        end
+    end
+
+    always_ff @(posedge stage_clk[7]) begin
+        fit_bit2[7] <= fit_step[7][16];
+    end
+
+    always_ff @(posedge stage_clk[8]) begin
+        fit_bit2[8] <= fit_bit2[7];
+        fit_bit1[8] <= fit_step[8][16];
+    end
+
+    always_ff @(posedge stage_clk[9]) begin
+        fit_bit2[9] <= fit_bit2[8];
+        fit_bit1[9] <= fit_bit1[8];
+        fit_bit0    <= fit_step[9][16];
     end
 
     // ------------------------------------------------------------------------
@@ -288,9 +326,14 @@ module edge_lane #(
     // ------------------------------------------------------------------------
 
     logic               rising_now;
+    logic               span_now;
     logic signed [12:0] rise_now [1:8];
+    logic signed [15:0] half_scaled_now [1:8];
+    logic [15:0]        level90_now;
 
-    assign rising_now = ~rise_forward[8][12];
+    assign rising_now  = ~rise_forward[8][12];
+    assign span_now    = rise_now[8] != 13'sd0;
+    assign level90_now = {1'b0, rise_now[8][11:0], 3'b000} + {4'b0000, rise_now[8][11:0]};
 
     always_comb begin
         for (int k = 1; k <= 8; k++) begin
@@ -299,6 +342,7 @@ module edge_lane #(
             end else begin
                 rise_now[k] = rise_reverse[k];
             end
+            half_scaled_now[k] = (16'(rise_now[k]) <<< 2) + 16'(rise_now[k]);
         end
     end
 
@@ -310,28 +354,33 @@ module edge_lane #(
     logic [11:0]        level10 [6:8];
     logic [15:0]        level90 [6:8];
 
-    always_ff @(posedge pipeline_clk) begin
-        rising[6]   <= rising_now;
-        has_span[6] <= rise_now[8] != 13'sd0;
-        for (int k = 1; k <= 8; k++) begin
-            half_scaled[6][k] <= (16'(rise_now[k]) <<< 2) + 16'(rise_now[k]);
-        end
-        level10[6] <= rise_now[8][11:0];
-        level90[6] <= {1'b0, rise_now[8][11:0], 3'b000} + {4'b0000, rise_now[8][11:0]};
+    always_ff @(posedge stage_clk[6]) begin
+        rising[6]      <= rising_now;
+        has_span[6]    <= span_now;
+        half_scaled[6] <= half_scaled_now;
+        level10[6]     <= rise_now[8][11:0];
+        level90[6]     <= level90_now;
     end
 
     // ------------------------------------------------------------------------
     // Stage 7: compare every sample with both levels
     // ------------------------------------------------------------------------
 
+    logic [8:1] above10_now;
+    logic [8:1] above90_now;
     logic [8:1] above10;
     logic [8:1] above90;
 
-    always_ff @(posedge pipeline_clk) begin
+    always_comb begin
         for (int k = 1; k <= 8; k++) begin
-            above10[k] <= signed'({half_scaled[6][k], 1'b0}) > signed'({5'b00000, level10[6]});
-            above90[k] <= signed'({half_scaled[6][k], 1'b0}) > signed'({1'b0, level90[6]});
+            above10_now[k] = signed'({half_scaled[6][k], 1'b0}) > signed'({5'b00000, level10[6]});
+            above90_now[k] = signed'({half_scaled[6][k], 1'b0}) > signed'({1'b0, level90[6]});
         end
+    end
+
+    always_ff @(posedge stage_clk[7]) begin
+        above10        <= above10_now;
+        above90        <= above90_now;
         half_scaled[7] <= half_scaled[6];
         level10[7] <= level10[6];
         level90[7] <= level90[6];
@@ -384,7 +433,7 @@ module edge_lane #(
     logic signed [15:0] lower90;
     logic signed [15:0] upper90;
 
-    always_ff @(posedge pipeline_clk) begin
+    always_ff @(posedge stage_clk[8]) begin
         index10[8] <= index10_now;
         index90[8] <= index90_now;
         lower10    <= lower10_now;
@@ -393,7 +442,10 @@ module edge_lane #(
         upper90    <= upper90_now;
         level10[8] <= level10[7];
         level90[8] <= level90[7];
-        for (int s = 9; s <= 13; s++) begin
+    end
+
+    for (genvar s = 9; s <= 13; s++) begin : g_index
+        always_ff @(posedge stage_clk[s]) begin
             index10[s] <= index10[s - 1];
             index90[s] <= index90[s - 1];
         end
@@ -420,7 +472,7 @@ module edge_lane #(
     logic [15:0] step10_divisor [9:12];
     logic [15:0] step90_divisor [9:12];
 
-    always_ff @(posedge pipeline_clk) begin
+    always_ff @(posedge stage_clk[9]) begin
         remainder10[9]    <= numerator10;
         remainder90[9]    <= numerator90;
         step10_divisor[9] <= denominator10;
@@ -449,15 +501,18 @@ module edge_lane #(
         end
     end
 
-    always_ff @(posedge pipeline_clk) begin
-        for (int s = 10; s <= 12; s++) begin
+    for (genvar s = 10; s <= 12; s++) begin : g_fraction_remainder
+        always_ff @(posedge stage_clk[s]) begin
             remainder10[s]    <= step10[s][15:0];
             remainder90[s]    <= step90[s][15:0];
             step10_divisor[s] <= step10_divisor[s - 1];
             step90_divisor[s] <= step90_divisor[s - 1];
         end
-        // Quotient bit b is found in stage 13 - b and only then exists.
-        for (int s = 10; s <= 13; s++) begin
+    end
+
+    // Quotient bit b is found in stage 13 - b and only then exists.
+    for (genvar s = 10; s <= 13; s++) begin : g_fraction_bits
+        always_ff @(posedge stage_clk[s]) begin
             fraction10_bit[s][13 - s] <= step10[s][16];
             fraction90_bit[s][13 - s] <= step90[s][16];
             for (int b = 14 - s; b <= 3; b++) begin
@@ -472,23 +527,37 @@ module edge_lane #(
     // ------------------------------------------------------------------------
 
     logic       peak_left;
+    logic [6:0] peak_now;
     logic [6:0] peak [10:13];
 
     assign peak_left = slope_negative[9] ^ ~rising[9];
 
-    always_ff @(posedge pipeline_clk) begin
-        for (int s = 7; s <= 9; s++) begin
+    always_comb begin
+        if (peak_left) begin
+            peak_now = 7'd64 - {3'b000, fit_quotient};
+        end else begin
+            peak_now = 7'd64 + {3'b000, fit_quotient};
+        end
+    end
+
+    for (genvar s = 7; s <= 9; s++) begin : g_rising
+        always_ff @(posedge stage_clk[s]) begin
             rising[s] <= rising[s - 1];
         end
-        for (int s = 7; s <= 14; s++) begin
+    end
+
+    for (genvar s = 7; s <= 14; s++) begin : g_span
+        always_ff @(posedge stage_clk[s]) begin
             has_span[s] <= has_span[s - 1];
         end
-        if (peak_left) begin
-            peak[10] <= 7'd64 - {3'b000, fit_quotient};
-        end else begin
-            peak[10] <= 7'd64 + {3'b000, fit_quotient};
-        end
-        for (int s = 11; s <= 13; s++) begin
+    end
+
+    always_ff @(posedge stage_clk[10]) begin
+        peak[10] <= peak_now;
+    end
+
+    for (genvar s = 11; s <= 13; s++) begin : g_peak
+        always_ff @(posedge stage_clk[s]) begin
             peak[s] <= peak[s - 1];
         end
     end
@@ -503,14 +572,19 @@ module edge_lane #(
     assign position10 = {index10[13], fraction10};
     assign position90 = {index90[13], fraction90};
 
+    logic [6:0]        width_now;
+    logic signed [9:0] midpoint_error_now;
     logic [6:0]        width;
     logic signed [9:0] midpoint_error;
 
-    always_ff @(posedge pipeline_clk) begin
-        width          <= position90 - position10;
-        midpoint_error <= signed'({3'b000, position10})
-                        + signed'({3'b000, position90})
-                        - signed'({2'b00, peak[13], 1'b0});
+    assign width_now          = position90 - position10;
+    assign midpoint_error_now = signed'({3'b000, position10})
+                              + signed'({3'b000, position90})
+                              - signed'({2'b00, peak[13], 1'b0});
+
+    always_ff @(posedge stage_clk[14]) begin
+        width          <= width_now;
+        midpoint_error <= midpoint_error_now;
     end
 
     // ------------------------------------------------------------------------
@@ -538,5 +612,93 @@ module edge_lane #(
 
     assign edge_hit   = result[20][7];
     assign edge_width = result[20][6:0];
+
+    // ------------------------------------------------------------------------
+    // Held values of the candidate stages
+    // ------------------------------------------------------------------------
+
+    // Under candidate[s] every register of stage s must hold what it would
+    // have loaded on the previous advance had its stage gate been open.
+    stage6_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+        candidate[6] |-> {fit_bit3[6], slope_remainder[6], divisor[6], slope_negative[6],
+                          rising[6], has_span[6], level10[6], level90[6]}
+                     === $past({slope_reaches, slope_remainder_now, divisor[5], slope_negative[5],
+                                rising_now, span_now, rise_now[8][11:0], level90_now}))
+        else $error("edge lane %0d: stage 6 read while held", LANE);
+
+    stage7_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+        candidate[7] |-> {slope_remainder[7], divisor[7], fit_bit3[7], fit_bit2[7], slope_negative[7],
+                          rising[7], has_span[7], above10, above90, level10[7], level90[7]}
+                     === $past({fit_step[7][15:0], divisor[6], fit_bit3[6], fit_step[7][16], slope_negative[6],
+                                rising[6], has_span[6], above10_now, above90_now, level10[6], level90[6]}))
+        else $error("edge lane %0d: stage 7 read while held", LANE);
+
+    for (genvar k = 1; k <= 8; k++) begin : g_scaled_check
+        scaled6_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+            candidate[6] |-> half_scaled[6][k] === $past(half_scaled_now[k]))
+            else $error("edge lane %0d: half_scaled[6][%0d] read while held", LANE, k);
+
+        scaled7_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+            candidate[7] |-> half_scaled[7][k] === $past(half_scaled[6][k]))
+            else $error("edge lane %0d: half_scaled[7][%0d] read while held", LANE, k);
+    end
+
+    stage8_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+        candidate[8] |-> {slope_remainder[8], divisor[8], fit_bit3[8], fit_bit2[8], fit_bit1[8],
+                          slope_negative[8], rising[8], has_span[8], index10[8], index90[8],
+                          lower10, upper10, lower90, upper90, level10[8], level90[8]}
+                     === $past({fit_step[8][15:0], divisor[7], fit_bit3[7], fit_bit2[7], fit_step[8][16],
+                                slope_negative[7], rising[7], has_span[7], index10_now, index90_now,
+                                lower10_now, upper10_now, lower90_now, upper90_now, level10[7], level90[7]}))
+        else $error("edge lane %0d: stage 8 read while held", LANE);
+
+    stage9_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+        candidate[9] |-> {fit_bit3[9], fit_bit2[9], fit_bit1[9], fit_bit0, slope_negative[9], rising[9],
+                          has_span[9], index10[9], index90[9], remainder10[9], remainder90[9],
+                          step10_divisor[9], step90_divisor[9]}
+                     === $past({fit_bit3[8], fit_bit2[8], fit_bit1[8], fit_step[9][16], slope_negative[8], rising[8],
+                                has_span[8], index10[8], index90[8], numerator10, numerator90,
+                                denominator10, denominator90}))
+        else $error("edge lane %0d: stage 9 read while held", LANE);
+
+    for (genvar s = 10; s <= 12; s++) begin : g_divide_check
+        divide_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+            candidate[s] |-> {remainder10[s], remainder90[s], step10_divisor[s], step90_divisor[s]}
+                         === $past({step10[s][15:0], step90[s][15:0], step10_divisor[s - 1], step90_divisor[s - 1]}))
+            else $error("edge lane %0d: stage %0d divide read while held", LANE, s);
+    end
+
+    for (genvar s = 10; s <= 13; s++) begin : g_crossing_check
+        if (s == 10) begin : g_first
+            crossing_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+                candidate[s] |-> {index10[s], index90[s], has_span[s], peak[s]}
+                             === $past({index10[s - 1], index90[s - 1], has_span[s - 1], peak_now}))
+                else $error("edge lane %0d: stage %0d read while held", LANE, s);
+        end else begin : g_later
+            crossing_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+                candidate[s] |-> {index10[s], index90[s], has_span[s], peak[s]}
+                             === $past({index10[s - 1], index90[s - 1], has_span[s - 1], peak[s - 1]}))
+                else $error("edge lane %0d: stage %0d read while held", LANE, s);
+        end
+
+        for (genvar b = 13 - s; b <= 3; b++) begin : g_bit
+            if (b == 13 - s) begin : g_found
+                fraction_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+                    candidate[s] |-> {fraction10_bit[s][b], fraction90_bit[s][b]}
+                                 === $past({step10[s][16], step90[s][16]}))
+                    else $error("edge lane %0d: stage %0d fraction bit %0d read while held", LANE, s, b);
+            end else begin : g_moved
+                fraction_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+                    candidate[s] |-> {fraction10_bit[s][b], fraction90_bit[s][b]}
+                                 === $past({fraction10_bit[s - 1][b], fraction90_bit[s - 1][b]}))
+                    else $error("edge lane %0d: stage %0d fraction bit %0d read while held", LANE, s, b);
+            end
+        end
+    end
+
+    stage14_loaded: assert property (@(posedge pipeline_clk) disable iff (scan_en)
+        candidate[14] |-> {width, midpoint_error, has_span[14]}
+                      === $past({width_now, midpoint_error_now, has_span[13]}))
+        else $error("edge lane %0d: stage 14 read while held", LANE);
 
 endmodule

@@ -9,6 +9,7 @@ module apb_registers #(
   input  logic         core_rst_n,
   input  logic         pclk,
   input  logic         apb_rst_n,
+  input  logic         scan_en,
 
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -313,8 +314,17 @@ module apb_registers #(
   end
 
   logic accept_write;
+  logic write_clk;
 
   assign accept_write = start & write & ~refused;
+
+  // Staging, baseline setup and interrupt enables share one gate
+  clock_gate u_write_gate (
+    .clk         (pclk),
+    .enable      (accept_write | ~apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Response
@@ -341,10 +351,10 @@ module apb_registers #(
   // Staging registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge write_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       staging <= CONFIG_DEFAULT;
-    end else if (accept_write) begin
+    end else begin
       case (address)
         ADDRESS_FRAME_SIZE: begin
           staging.tiles_x <= write_data[4:0];
@@ -397,15 +407,19 @@ module apb_registers #(
   // A set wins over a clear in the same cycle
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      status     <= '0;
-      irq_enable <= '0;
-      irq        <= 1'b0;
+      status <= '0;
+      irq    <= 1'b0;
     end else begin
       status <= (status & ~event_clear) | event_set;
-      if (accept_write && address == ADDRESS_IRQ_ENABLE) begin
-        irq_enable <= write_data[5:0];
-      end
-      irq <= |(status & irq_enable);
+      irq    <= |(status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      irq_enable <= '0;
+    end else if (address == ADDRESS_IRQ_ENABLE) begin
+      irq_enable <= write_data[5:0];
     end
   end
 
@@ -413,12 +427,22 @@ module apb_registers #(
   // Commit, APB side
   // --------------------------------------------------------------------------
 
+  logic commit_start;
+  logic payload_clk;
+
+  assign commit_start = accept_write & (address == ADDRESS_COMMIT) & write_data[0];
+
+  clock_gate u_payload_gate (
+    .clk         (pclk),
+    .enable      (commit_start),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
   // presetn leaves the payload alone, so a request that the core has already
   // seen completes with the values it was started with.
-  always_ff @(posedge pclk) begin
-    if (accept_write && address == ADDRESS_COMMIT && write_data[0]) begin
-      commit_payload <= staging & PRESENT;
-    end
+  always_ff @(posedge payload_clk) begin
+    commit_payload <= staging & PRESENT;
   end
 
   // A request open when the core enters reset stays up and is served once
@@ -426,7 +450,7 @@ module apb_registers #(
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       commit_request <= 1'b0;
-    end else if (accept_write && address == ADDRESS_COMMIT && write_data[0]) begin
+    end else if (commit_start) begin
       commit_request <= 1'b1;
     end else if (commit_seen) begin
       commit_request <= 1'b0;
@@ -441,37 +465,57 @@ module apb_registers #(
 
   assign base_start = accept_write & (address == ADDRESS_BASE_CMD) & (write_data[0] | write_data[1]);
 
-  always_ff @(posedge pclk or negedge apb_rst_n) begin
+  always_ff @(posedge write_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       index      <= '0;
       index_data <= '0;
-    end else if (accept_write && address == ADDRESS_BASE_INDEX) begin
+    end else if (address == ADDRESS_BASE_INDEX) begin
       index <= write_data[8:0];
-    end else if (accept_write && address == ADDRESS_BASE_WDATA) begin
+    end else if (address == ADDRESS_BASE_WDATA) begin
       index_data <= write_data;
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (base_start) begin
-      base_index      <= index;
-      base_write_data <= index_data;
-      base_write      <= write_data[0];
-      base_read       <= ~write_data[0];
-    end
+  logic base_command_clk;
+
+  clock_gate u_base_command_gate (
+    .clk         (pclk),
+    .enable      (base_start),
+    .test_enable (scan_en),
+    .gated_clk   (base_command_clk)
+  );
+
+  always_ff @(posedge base_command_clk) begin
+    base_index      <= index;
+    base_write_data <= index_data;
+    base_write      <= write_data[0];
+    base_read       <= ~write_data[0];
   end
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       base_pending <= 1'b0;
-      read_word    <= '0;
     end else if (base_start) begin
       base_pending <= 1'b1;
     end else if (base_pending && base_seen) begin
       base_pending <= 1'b0;
-      if (base_read) begin
-        read_word <= base_read_data;
-      end
+    end
+  end
+
+  logic read_word_clk;
+
+  clock_gate u_read_word_gate (
+    .clk         (pclk),
+    .enable      ((~base_start & base_pending & base_seen & base_read) | ~apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= base_read_data;
     end
   end
 
@@ -490,22 +534,47 @@ module apb_registers #(
     .data_out (commit_arrived)
   );
 
+  logic committed_clk;
+  logic applied_clk;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       commit_acknowledge <= 1'b0;
-      committed          <= CONFIG_DEFAULT;
     end else if (commit_arrived && !commit_acknowledge) begin
       commit_acknowledge <= 1'b1;
-      committed          <= commit_payload & PRESENT;
     end else if (!commit_arrived) begin
       commit_acknowledge <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_committed_gate (
+    .clk         (clk),
+    .enable      ((commit_arrived & ~commit_acknowledge) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (committed_clk)
+  );
+
+  always_ff @(posedge committed_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      committed <= CONFIG_DEFAULT;
+    end else begin
+      committed <= commit_payload & PRESENT;
+    end
+  end
+
+  // config_apply comes straight from the frame start decode of the pixel
+  // input, so this enable has the least slack of the gates here.
+  clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (config_apply | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       applied <= CONFIG_DEFAULT;
-    end else if (config_apply) begin
+    end else begin
       applied <= committed & PRESENT;
     end
   end

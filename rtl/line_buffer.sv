@@ -47,6 +47,7 @@ module line_buffer (
 
   logic [LINES-1:0][63:0] read_data;
   logic [LINES-1:0][63:0] read_capture_q;
+  logic [LINES-1:0]       read_pending_q;
 
   for (genvar line = 0; line < LINES; line++) begin : memory
 
@@ -61,10 +62,33 @@ module line_buffer (
       .test_mode  (test_mode)
     );
 
-    // The macro holds its output until the next read, so the capture can
-    // load on every advance. It takes the output straight, with no logic.
+    // The macro holds its output until the next read, so the capture loads
+    // only in the first advance after a read. It takes the output straight,
+    // with no logic.
+    logic capture_clk;
+
     always_ff @(posedge gated_clk) begin
+      read_pending_q[line] <= memory_select[line] & ~memory_write;
+    end
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (advance & read_pending_q[line]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       read_capture_q[line] <= read_data[line];
+    end
+
+    // A skipped advance must see the macro output unchanged, or the capture
+    // would miss a word.
+    always_ff @(posedge clk) begin
+      if (advance && !read_pending_q[line]) begin
+        assert (read_data[line] === $past(read_data[line]))
+          else $error("line memory %0d output changed while its capture was not clocked", line);
+      end
     end
 
   end

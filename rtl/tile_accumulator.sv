@@ -295,7 +295,16 @@ module tile_accumulator #(
     end
   end
 
-  always_ff @(posedge advance_clk) begin
+  logic working_clk;
+
+  clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (advance & (pair_meas | swap_pending)),
+    .test_enable (scan_en),
+    .gated_clk   (working_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
     if (pair_meas) begin
       working <= accumulated & PRESENT;
     end else if (swap) begin
@@ -350,9 +359,10 @@ module tile_accumulator #(
 
   // Steps count advances after the swap. Steps 1 to 3 spill the finished
   // tile, steps 5, 7 and 9 read the tile after next, and steps 7, 9 and 11
-  // move the read words into the buffer. The capture registers load on every
-  // clock, so reads are kept two advances apart: a read in the next advance
-  // would replace the word before a stalled move could take it.
+  // move the read words into the buffer. A capture register loads in the
+  // clock after each read, stalled or not, so reads are kept two advances
+  // apart: a read in the next advance would replace the word before a stalled
+  // move could take it.
 
   logic [5:0] spill_base_a;
   logic [5:0] spill_base_b;
@@ -513,15 +523,70 @@ module tile_accumulator #(
     .test_mode  (test_mode)
   );
 
-  // Read data is captured on every clock with no logic in front, because it
-  // arrives late in the cycle. The macro holds it until its next read.
-  always_ff @(posedge clk) begin
+  // Read data is captured with no logic in front, because it arrives late in
+  // the cycle. The macro holds it until its next read, so each capture is
+  // clocked only in the cycle after a read of its macro.
+  logic read_done_a;
+  logic read_done_b;
+  logic capture_a_clk;
+  logic capture_b_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_done_a <= 1'b0;
+      read_done_b <= 1'b0;
+    end else begin
+      read_done_a <= enable_a & ~write_a;
+      read_done_b <= enable_b & ~write_b;
+    end
+  end
+
+  clock_gate u_capture_a_gate (
+    .clk         (clk),
+    .enable      (read_done_a),
+    .test_enable (scan_en),
+    .gated_clk   (capture_a_clk)
+  );
+
+  clock_gate u_capture_b_gate (
+    .clk         (clk),
+    .enable      (read_done_b),
+    .test_enable (scan_en),
+    .gated_clk   (capture_b_clk)
+  );
+
+  always_ff @(posedge capture_a_clk) begin
     capture_a <= read_data_a;
+  end
+
+  always_ff @(posedge capture_b_clk) begin
     capture_b <= read_data_b;
   end
 
+  // Any change of a macro output outside the cycle after its read would be
+  // lost, so the skipped clocks must see the output unchanged.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && !read_done_a) begin
+      assert (read_data_a === $past(read_data_a))
+        else $error("tile-sum read data A changed while its capture was not clocked");
+    end
+    if (core_rst_n && !read_done_b) begin
+      assert (read_data_b === $past(read_data_b))
+        else $error("tile-sum read data B changed while its capture was not clocked");
+    end
+  end
+
   // Buffer loads
-  always_ff @(posedge advance_clk) begin
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (advance & (swap_pending | (sequence_active & prefetch_needed))),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (swap_pending && !frame_abandon) begin
       buffer <= working & PRESENT;
     end else if (sequence_active && prefetch_needed) begin

@@ -8,6 +8,7 @@ module tile_statistics #(
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         job_valid,
   input  logic [265:0] job_sums,
@@ -105,28 +106,34 @@ module tile_statistics #(
   logic [14:0] limit_w;
   logic [8:0]  blur_limit_tiles;
   logic [3:0]  blur_limit_frames;
+  logic        job_clk;
 
-  always_ff @(posedge clk) begin
-    if (job_valid) begin
-      sum_g  <= job_sums[36:0];
-      edges  <= job_sums[244:231];
-      pixels <= job_sums[230:217];
-      widths <= job_sums[265:245];
-      gain   <= gain_shift;
-      limit_s <= sharp_limit;
-      limit_w <= width_limit;
-      blur_limit_tiles  <= blur_tiles;
-      blur_limit_frames <= blur_frames;
-    end
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_valid),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    sum_g  <= job_sums[36:0];
+    edges  <= job_sums[244:231];
+    pixels <= job_sums[230:217];
+    widths <= job_sums[265:245];
+    gain   <= gain_shift;
+    limit_s <= sharp_limit;
+    limit_w <= width_limit;
+    blur_limit_tiles  <= blur_tiles;
+    blur_limit_frames <= blur_frames;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge job_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tile_row   <= '0;
       tile_col   <= '0;
       tile_frame <= '0;
       tile_last  <= 1'b0;
-    end else if (job_valid) begin
+    end else begin
       tile_row   <= job_row;
       tile_col   <= job_col;
       tile_frame <= job_frame;
@@ -136,11 +143,9 @@ module tile_statistics #(
 
   for (genvar band = 0; band < MAX_BANDS; band++) begin : g_band_input
     if (band < BAND_COUNT) begin : g_present
-      always_ff @(posedge clk) begin
-        if (job_valid) begin
-          sum_b[band]  <= job_sums[37 + 36 * band +: 36];
-          weight[band] <= weights[8 * band +: 8];
-        end
+      always_ff @(posedge job_clk) begin
+        sum_b[band]  <= job_sums[37 + 36 * band +: 36];
+        weight[band] <= weights[8 * band +: 8];
       end
     end else begin : g_absent
       assign sum_b[band]  = '0;
@@ -159,6 +164,16 @@ module tile_statistics #(
   // Divider 0 takes R0, R2 and R4, divider 1 takes R1, R3 and MEAN_W. Each
   // division is a setup cycle and eight radix-4 steps of floor(65536 A / B)
   // for A < B.
+
+  // Every register from here to the blur run loads only while a job is busy
+  logic busy_clk;
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
 
   logic       slot_setup;
   logic [1:0] slot;
@@ -213,27 +228,25 @@ module tile_statistics #(
     assign less_twice  = {1'b0, remainder_times4} - {2'b00, divisor, 1'b0};
     assign less_thrice = {1'b0, remainder_times4} - {1'b0, divisor_triple};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge busy_clk) begin
       if (slot_setup) begin
         remainder      <= numerator;
         divisor        <= denominator;
         divisor_triple <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
         divisor_zero   <= (denominator == 37'd0);
         saturated      <= (numerator >= denominator);
-      end else if (busy) begin
-        if (!less_thrice[39]) begin
-          remainder <= less_thrice[36:0];
-          quotient  <= {quotient[13:0], 2'd3};
-        end else if (!less_twice[39]) begin
-          remainder <= less_twice[36:0];
-          quotient  <= {quotient[13:0], 2'd2};
-        end else if (!less_once[39]) begin
-          remainder <= less_once[36:0];
-          quotient  <= {quotient[13:0], 2'd1};
-        end else begin
-          remainder <= remainder_times4[36:0];
-          quotient  <= {quotient[13:0], 2'd0};
-        end
+      end else if (!less_thrice[39]) begin
+        remainder <= less_thrice[36:0];
+        quotient  <= {quotient[13:0], 2'd3};
+      end else if (!less_twice[39]) begin
+        remainder <= less_twice[36:0];
+        quotient  <= {quotient[13:0], 2'd2};
+      end else if (!less_once[39]) begin
+        remainder <= less_once[36:0];
+        quotient  <= {quotient[13:0], 2'd1};
+      end else begin
+        remainder <= remainder_times4[36:0];
+        quotient  <= {quotient[13:0], 2'd0};
       end
     end
 
@@ -261,7 +274,7 @@ module tile_statistics #(
   // Ratio and mean registers
   for (genvar band = 0; band < MAX_BANDS; band++) begin : g_ratio
     if (band < BAND_COUNT) begin : g_present
-      always_ff @(posedge clk or negedge core_rst_n) begin
+      always_ff @(posedge busy_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           ratio[band] <= '0;
         end else if (slot_result && 32'(result_slot) == 32'(band / 2)) begin
@@ -273,7 +286,7 @@ module tile_statistics #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge busy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mean_w <= '0;
     end else if (busy && step == STEP_RATIOS) begin
@@ -299,7 +312,7 @@ module tile_statistics #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge busy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sharp_sum <= '0;
       sharp     <= '0;
@@ -378,28 +391,86 @@ module tile_statistics #(
   );
 
   // Read data arrives late in the cycle, so it is captured with no logic in
-  // front. The macro holds it until its next read.
-  always_ff @(posedge clk) begin
+  // front. The macro holds it until its next read, so the capture is clocked
+  // only in the cycle after a read.
+  logic store_read_done;
+  logic store_capture_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      store_read_done <= 1'b0;
+    end else begin
+      store_read_done <= store_enable & ~store_write;
+    end
+  end
+
+  clock_gate u_store_capture_gate (
+    .clk         (clk),
+    .enable      (store_read_done),
+    .test_enable (scan_en),
+    .gated_clk   (store_capture_clk)
+  );
+
+  always_ff @(posedge store_capture_clk) begin
     store_capture <= store_read_data;
   end
 
+  // Any change of the macro output outside the cycle after a read would be
+  // lost, so the skipped clocks must see the output unchanged.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && !store_read_done) begin
+      assert (store_read_data === $past(store_read_data))
+        else $error("baseline read data changed while its capture was not clocked");
+    end
+  end
+
   // Host access, core side of the four-phase handshake
+  logic command_clk;
+  logic read_data_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      ((base_state == BASE_IDLE) & base_request | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      ((base_state == BASE_READ_HOLD) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      command_write <= 1'b0;
+      command_index <= '0;
+      command_data  <= '0;
+    end else begin
+      command_write <= base_write;
+      command_index <= base_index;
+      command_data  <= base_write_data;
+    end
+  end
+
+  always_ff @(posedge read_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      base_read_data <= '0;
+    end else begin
+      base_read_data <= store_capture;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       base_state       <= BASE_IDLE;
       base_acknowledge <= 1'b0;
-      command_write    <= 1'b0;
-      command_index    <= '0;
-      command_data     <= '0;
-      base_read_data   <= '0;
     end else begin
       case (base_state)
         BASE_IDLE: begin
           if (base_request) begin
-            command_write <= base_write;
-            command_index <= base_index;
-            command_data  <= base_write_data;
-            base_state    <= (base_write | base_read) ? BASE_PENDING : BASE_DONE;
+            base_state <= (base_write | base_read) ? BASE_PENDING : BASE_DONE;
           end
         end
         BASE_PENDING: begin
@@ -411,8 +482,7 @@ module tile_statistics #(
           base_state <= BASE_READ_HOLD;
         end
         BASE_READ_HOLD: begin
-          base_read_data <= store_capture;
-          base_state     <= BASE_DONE;
+          base_state <= BASE_DONE;
         end
         default: begin
           if (!base_request) begin
@@ -461,7 +531,7 @@ module tile_statistics #(
   assign base_w = store_capture[31:16];
   assign half   = (gain == 3'd0) ? 18'd0 : (18'd1 << (gain - 3'd1));
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge busy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drift_s_old <= '0;
       drift_w_old <= '0;
@@ -472,9 +542,7 @@ module tile_statistics #(
       drift_s_new <= '0;
       drift_w_new <= '0;
       tile_event  <= 1'b0;
-      event_drift <= 1'b0;
     end else begin
-      event_drift <= 1'b0;
       if (busy && step == STEP_ERROR) begin
         drift_s_old <= store_capture[47:32];
         drift_w_old <= store_capture[63:48];
@@ -498,9 +566,17 @@ module tile_statistics #(
         end
       end
       if (busy && step == STEP_WRITE) begin
-        tile_event  <= ~no_data & (exceeds(drift_s_new, limit_s) | exceeds(drift_w_new, limit_w));
-        event_drift <= ~no_data & (exceeds(drift_s_new, limit_s) | exceeds(drift_w_new, limit_w));
+        tile_event <= ~no_data & (exceeds(drift_s_new, limit_s) | exceeds(drift_w_new, limit_w));
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_drift <= 1'b0;
+    end else begin
+      event_drift <= busy & (step == STEP_WRITE) & ~no_data
+                   & (exceeds(drift_s_new, limit_s) | exceeds(drift_w_new, limit_w));
     end
   end
 
@@ -516,22 +592,27 @@ module tile_statistics #(
   assign blurred       = (blur_limit_tiles != 9'd0) & (zero_tiles >= blur_limit_tiles);
   assign blur_run_next = blurred ? ((blur_run == 4'd15) ? 4'd15 : blur_run + 4'd1) : 4'd0;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge busy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       zero_tiles <= '0;
       blur_run   <= '0;
-      event_blur <= 1'b0;
     end else begin
-      event_blur <= 1'b0;
       if (busy && step == STEP_R0) begin
         zero_tiles <= ((tile_row == 4'd0 && tile_col == 5'd0) ? 9'd0 : zero_tiles)
                     + {8'd0, edges == 14'd0};
       end
       if (busy && step == STEP_R1 && tile_last) begin
-        blur_run   <= blur_run_next;
-        event_blur <= (blur_run_next != blur_run) & (blur_run_next == blur_limit_frames)
-                    & (blur_limit_frames != 4'd0);
+        blur_run <= blur_run_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_blur <= 1'b0;
+    end else begin
+      event_blur <= busy & (step == STEP_R1) & tile_last & (blur_run_next != blur_run)
+                  & (blur_run_next == blur_limit_frames) & (blur_limit_frames != 4'd0);
     end
   end
 
@@ -589,9 +670,19 @@ module tile_statistics #(
   assign fifo_ready = (fill != 6'd0);
   assign fifo_head  = fifo_memory[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_memory[write_pointer] <= push_data;
+  // One gate per entry
+  for (genvar entry = 0; entry < 32; entry++) begin : g_fifo_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 5'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_memory[entry] <= push_data;
     end
   end
 
@@ -625,12 +716,29 @@ module tile_statistics #(
   assign load = ~rec_valid | rec_ready;
   assign pop  = fifo_ready & ~next_valid;
 
+  // The next-word gate takes rec_ready as it stands, like the stage itself
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      ((pop & ~load) | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      next_data <= '0;
+    end else begin
+      next_data <= fifo_head;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rec_valid  <= 1'b0;
       rec_data   <= '0;
       next_valid <= 1'b0;
-      next_data  <= '0;
     end else if (load) begin
       if (next_valid) begin
         rec_valid  <= 1'b1;
@@ -642,7 +750,6 @@ module tile_statistics #(
       end
     end else if (pop) begin
       next_valid <= 1'b1;
-      next_data  <= fifo_head;
     end
   end
 

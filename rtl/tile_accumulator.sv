@@ -299,7 +299,7 @@ module tile_accumulator #(
 
   clock_gate u_working_gate (
     .clk         (clk),
-    .enable      (advance & (pair_meas | swap_pending)),
+    .enable      (advance & (pair_meas | (swap_pending & ~frame_abandon))),
     .test_enable (scan_en),
     .gated_clk   (working_clk)
   );
@@ -307,7 +307,7 @@ module tile_accumulator #(
   always_ff @(posedge working_clk) begin
     if (pair_meas) begin
       working <= accumulated & PRESENT;
-    end else if (swap) begin
+    end else begin
       working <= buffer & PRESENT;
     end
   end
@@ -581,7 +581,7 @@ module tile_accumulator #(
 
   clock_gate u_buffer_gate (
     .clk         (clk),
-    .enable      (advance & (swap_pending | (sequence_active & prefetch_needed))),
+    .enable      (advance & ((swap_pending & ~frame_abandon) | (sequence_active & prefetch_needed))),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
   );
@@ -589,7 +589,7 @@ module tile_accumulator #(
   always_ff @(posedge buffer_clk) begin
     if (swap_pending && !frame_abandon) begin
       buffer <= working & PRESENT;
-    end else if (sequence_active && prefetch_needed) begin
+    end else begin
       case (sequence_step)
         4'd7: begin
           buffer[63:0]    <= capture_a & PRESENT[63:0];

@@ -486,3 +486,82 @@ changes are made. Each entry gives the run or check that shows its state.
        trees built on two placements. The sinks are the same and the spare
        flip-flops draw no dynamic power. Release 1.1's layout is unchanged.
      - ``runs/clock_power.rst``
+
+9 Release 2.0 review
+====================
+
+Release 2.0 changes the block's clocking to recover power, so its plan
+(``runs/power.rst``, sections 4 and 5) was reviewed against the
+Fescue-DFM statement of work alone before the RTL changes were taken into
+the design. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - G1
+     - The plan named the stage tags as the enables of the narrowed loads
+       without the advance. Two back-to-back candidates with a one-cycle
+       input gap between them would then load the later candidate's data
+       into a stage during the gap, and the earlier candidate's width
+       would be wrong. A line capture enabled by "a read in the last
+       cycle" would load during a stall and tear the window.
+     - high
+     - Fixed in the plan and the RTL. Each edge-lane stage gate sits below
+       the lane's advance gate with the tag of the stage before as its
+       enable, and each line capture gate takes the advance and a pending
+       flag that the read sets and the next advance clears.
+     - bench runs with random input gaps on the RTL and both netlists
+       (sign-off bench and gate-level runs), stage assertions
+   * - G2
+     - The equivalence proof against revision 2 leaves the narrowed
+       registers out as expected differences, so it cannot find a wrong
+       stage enable. An assertion written on clock cycles instead of
+       advances would also fire on correct hardware in a run with gaps.
+     - medium
+     - Accepted. The rule is asserted on the lane's advance clock: when a
+       stage's tag is set, each of its registers holds the value it would
+       have loaded on the previous advance. A copy with the stage 9 gate on
+       the tag of stage 7 fails the assertion 6,118 times and the records.
+       No formal proof of the lanes with a free advance was run.
+     - ``make edge-narrow``, ``make edge-narrow-bad``,
+       ``make gate-narrow-bad``, the bench with gaps
+   * - G3
+     - The instance column of the group table summed to 125,734, not the
+       598,629 of its total line.
+     - low
+     - Fixed. The spare flip-flops and the fill, antenna and tie cells have
+       their rows.
+     - ``runs/power.rst``, section 2
+   * - G4
+     - The plan cited a numbered section of the statement of work for the
+       advance rule and a latency of exactly 20 cycles. Both are in its
+       Known risks paragraph, which asks for a fixed latency of at most 20
+       cycles.
+     - low
+     - Fixed. The plan cites Known risks, and the specification's L = 20
+       (section 6) separately.
+     - ``runs/power.rst``, section 4
+   * - G5
+     - The base of the clock-tree fix P6 (26 mW left in the tree) matched
+       neither the full tree savings of P1 to P5 (23.3 mW left) nor half
+       of them.
+     - low
+     - Fixed. The base reads 23.3 mW. The estimate of P6 is unchanged.
+     - ``runs/power.rst``, section 4
+   * - G6
+     - Not every new gate enable comes from flip-flops. The APB write and
+       command gates decode ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+       and ``apb_paddr`` (9 ns input budget on the 20 ns ``pclk``), and the
+       next-record gate takes ``rec_ready`` (3.5 ns budget on the 7.843 ns
+       clock, about 4.1 ns left before the gate's own earlier clock).
+     - low
+     - Accepted. These enables are timed as port paths to the gates'
+       enable pins in every mode and corner, and the worst of them stand in
+       the worst-path record.
+     - sign-off timing, ``runs/worst_paths.rst``

@@ -49,6 +49,8 @@ Flip-flops, load enable, clocked every cycle            4,418       20.35    9.1
 Flip-flops, no load enable, clocked every cycle           907        4.85    2.2%
 Flip-flops, load enable, behind a clock gate              491        2.61    1.2%
 Clock gates                                                 9        0.06    0.0%
+Spare flip-flops                                          126        0.00    0.0%
+Fill, antenna and tie cells                           472,769        0.00    0.0%
 Total                                                 598,629      223.69  100.0%
 =================================================== ========= =========== =======
 
@@ -142,8 +144,9 @@ changes after a read, which is issued on every second pair.
 Each fix follows one of four classes: (a) a clock gate on a load enable
 that already exists, (b) a narrowed load, where a stage's data registers
 load only with its measure tag while the tags stay clocked in every cycle
-(latency L = 20 and the advance rule of the Fescue-DFM statement of work,
-section 6, unchanged), (c) the clock tree, and (d) operand isolation.
+(the fixed latency of at most 20 cycles and the rule that a stall never
+tears the window, Fescue-DFM statement of work, Known risks, unchanged,
+and the latency L = 20 of the specification, section 6), (c) the clock tree, and (d) operand isolation.
 The estimate of each fix is the group's flip-flop power times the share of
 cycles that no longer clock it, plus its sinks' share of the tree.
 
@@ -166,9 +169,10 @@ P4    b     Edge lanes' stages 6 to 14 load only with the   18.17 mW,        21.
 P5    b     Line memories' read capture loads only after a  2.83 mW,          2.2
             read                                             half the
                                                              advances
-P6    c     Clock tree: larger sink clusters and fewer      26 mW left         ~4
-            leaf buffers where the slew allows              in the tree
-                                                            after P1-P5
+P6    c     Clock tree: larger sink clusters and fewer      23.3 mW           ~4
+            leaf buffers where the slew allows              left in the
+                                                            tree after
+                                                            P1-P5
 ===== ===== =============================================== ========== ==========
 
 The estimates sum to about 60 mW against the 23.7 mW needed, so the goal
@@ -198,8 +202,15 @@ registers: ``clk`` for the core side, ``pclk`` for the APB staging and
 read words. Registers keep their asynchronous resets, which act whatever
 the gated clock does.
 
-The enables are the ones that the multiplexers use today (P1 to P3), and
-the stage tags for the narrowed loads (P4, P5). A gate sits one level
+The enables are the ones that the multiplexers use today (P1 to P3). A
+narrowed load must still follow the advance, so that a stall never tears
+the window. The edge lanes' stage gates (P4) therefore sit below the
+lane's advance gate and take the tag of the stage before as their enable,
+which loads a stage exactly on an advance that carries a candidate into
+it. The line capture gates (P5) take the advance and a flag that a read of
+their memory is pending, which is set by the read and cleared by the next
+advance, so the capture loads on the first advance after a read as it did
+before. A gate sits one level
 earlier in the clock tree than its flip-flops, so its enable has less
 time than their data. Each enable is therefore taken from flip-flops
 through at most a few gates (the FIFO write enables are a decode of the
@@ -208,8 +219,9 @@ new gate are timed by the timer in func, shift and capture and kept in the
 worst-path record.
 
 A narrowed register holds a stale value in the cycles in which its tag is
-low. Its value is only read by the next stage when that stage's tag is
-set, and then it was loaded in the cycle before with the same candidate.
+low. Its value is only read by the next stage on an advance that carries
+that stage's tag, and it was then loaded on the advance that set the tag,
+with the same candidate, however many stall cycles lie between.
 Each narrowed register carries an RTL assertion of this rule. An
 equivalence proof against revision 2's RTL, with clock gates proved as
 enables, then passes at every compare point except the narrowed

@@ -921,6 +921,54 @@ in the cycle in which it accepts a start-of-frame pair and reads the frame
 size from the committed copy in that cycle. Every other unit reads the
 applied copy, which changes on the following edge.
 
+11.7 Clock gates on loads
+-------------------------
+
+Release 2.0 adds 74 clock gates to the nine advance gates, so that
+registers that load seldom are not clocked in every cycle (``runs/power.rst``).
+Each is a ``clock_gate`` with ``scan_en`` as its test enable, so scan shift
+clocks every flip-flop. The gates and their enables are given in the
+following table.
+
+================================== ====== ====================================== ======================
+Gates                              Clock  Enable                                 Registers
+================================== ====== ====================================== ======================
+``u_tile_statistics``, 32 entries  clk    push to that FIFO entry                ``fifo_memory[i]``
+``u_tile_statistics`` job, busy    clk    job valid, divider busy                job inputs, divider
+                                                                                 and drift registers
+``u_tile_statistics`` command,     clk    baseline command accepted, read held,  baseline command and
+read data, next word                      record word taken (``rec_ready``)      read data, next word
+``u_tile_statistics`` store        clk    baseline read done                     ``store_capture``
+``u_apb_registers`` write,         pclk   APB write accepted, commit started,    staging, payload,
+payload, command, read word               baseline request started, read word    baseline command,
+                                          taken                                  read word
+``u_apb_registers`` committed,     clk    commit request arrived, configuration  ``committed``,
+applied                                   applied at a frame start               ``applied``
+``u_tile_accumulator`` buffer,     clk    advance with a swap or prefetch,       ``buffer``,
+working                                   advance with a measured pair           ``working``
+``u_tile_accumulator`` captures    clk    read of tile-sum memory A or B done    ``capture_a``,
+                                                                                 ``capture_b``
+``u_line_buffer``, 8 captures      clk    advance with a read of that memory     ``read_capture_q``
+                                          pending
+``u_edge[0..1]``, stages 6 to 14   lane   candidate tag of the stage before      fit, divide, level,
+                                   gated                                         crossing, width
+================================== ====== ====================================== ======================
+
+The edge lanes' stage gates sit below each lane's advance gate, so a stage
+loads on an advance that carries a candidate into it. The candidate tags,
+the result stage and stages 1 to 5 still load on every advance, so the
+latency of section 6.2 and the advance rule of section 6.1 hold unchanged.
+
+A register behind a stage gate or a capture gate (a narrowed load) holds a
+stale value while its tag is low. That value is never read: a stage reads
+the one before only on an advance that carries its own tag, and a capture
+is skipped only when the macro output has not changed since the last read.
+Each narrowed register carries an RTL assertion of this rule.
+
+Gates whose registers all have a reset value take the reset into their
+enable, so the register takes its value at reset whatever the clock does in
+simulation. The hardware reset is asynchronous and does not need it.
+
 12 RTL freeze
 =============
 
@@ -929,6 +977,16 @@ The RTL is frozen at the state of commit ``75b4b8a`` (``BAND_COUNT`` = 3,
 freeze an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit, and coverage is held to its bars at every
 landing.
+
+Release 2.0 changes the RTL for power alone, with the power report of
+release 1.2 as its reason (``runs/power.rst``): the clock gates of section
+11.7 take 4,276 flip-flops off the free-running clocks and stop 2,684 more
+under the advance gates between their loads. 2,401 of these loads are
+narrowed (the edge lanes' stages 6 to 14 and the four kinds of SRAM
+capture), the others follow the enables that their multiplexers had. No register,
+port, result or latency changes, and the bench cases are unchanged.
+Synthesis gives 97,321 cells, 8,331 fewer than at the freeze, because the
+load multiplexers are gone.
 
 13 Revisions
 ============
@@ -951,9 +1009,16 @@ drift filter's state update, the drift fields of R2, NO_DATA handling and the
 clamping are the same in both revisions. R0's EVENT bit, STATUS bit DRIFT and
 ``irq`` follow the event rule of the revision.
 
-Revision 1's RTL, testbench, model and flow stay as they are, so that the
-base layout rebuilds to the checksums of its hand-off manifest. Revision 2's
-RTL, model and testbench are a patch under ``eco/rev2/`` that the build
-applies to a copy, and its layout change is the change file beside it, which
-``flow/eco_spares.tcl`` makes on the base's final database.
+Release 2.0 is a new base layout, in every layer, at revision 2's
+function. It changes no register, port or result, so its ID stays
+``0x4644_02nn`` and software sees revision 2. Software cannot tell release
+1.2 and release 2.0 apart. An integrator tells them apart by the hand-off
+manifests (``handoff/MANIFEST``, whose GDS and netlist checksums differ)
+and by the netlist, which holds 83 ``sg13g2_slgcp_1`` clock gates in
+release 2.0 and nine in release 1.2.
+
+Release 1.1's base and revision 2's metal-only change are built from their
+release commits (``2b006f9`` and ``2707d99``), where revision 2's RTL,
+model and testbench were a patch that the build applied to a copy. From
+release 2.0 on they are the RTL, model and testbench of the repository.
 

@@ -72,7 +72,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call run_pnr,flow/pdn.tcl,$(LOGS)/3_pdn.log)
 
 $(BUILD)/place.stamp: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl scripts/spare_plan.py $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_COMMON)
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	$(call run_pnr,flow/place.tcl,$(LOGS)/4_place.log)
 
@@ -82,7 +82,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	$(call run_pnr,flow/cts.tcl,$(LOGS)/5_cts.log)
 
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl flow/spares.tcl scripts/spare_plan.py $(STAGE_COMMON)
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	$(call run_pnr,flow/route.tcl,$(LOGS)/6_route.log)
 

@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] spares.tcl]
 
 load_stage 3_pdn
 run_hook keep_port_buffers
@@ -83,27 +82,6 @@ foreach port {scan_en test_mode} {
 }
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Spare clusters for metal-only changes are planned from the placed logic
-# and the rows, so that every cell has a spare of each kind within 200 um.
-# They are planned at 185 um, which leaves room for a cluster's own width
-# and for legalization. The share is 1.08% of the cells here, because
-# repair, the clock tree and hold buffers add about 8% more, so that the
-# spares end near 1% of the final cells. Repair leaves them alone, and they
-# are fixed once legal, before the clock tree.
-set spare_cells [place_spare_cells $block $reports_dir 0.0108 185.0]
-foreach inst $spare_cells {
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            [$iterm getNet] setDoNotTouch 1
-        }
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
@@ -112,9 +90,6 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-foreach inst $spare_cells {
-    $inst setPlacementStatus FIRM
-}
 
 estimate_parasitics -placement
 report_stage_timing 4_place

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_cts
@@ -15,6 +16,28 @@ use_corner_wires
 # and 0.01 ns in sign-off. From global routing on, repair keeps slews under
 # 0.75 ns. The clock tree and the SRAM clock leads are set before this.
 set_max_transition 0.75 [current_design]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spare clusters for metal-only changes are planned here, on the cells that
+# placement, the clock tree and its repair left, because a plan made before
+# repair left a repair buffer out of reach. The plan's radius of 175 um leaves
+# room for a cluster's width and for legalization, which moves the spares
+# alone. Clusters are then added wherever a cell or a row has some kind
+# farther than 190 um, which leaves 10 um for the buffers that repair on
+# global and routed wires still adds. Repair leaves the spares alone.
+set block [ord::get_db_block]
+set spare_cells [place_spare_cells $block $reports_dir 0.0100 175.0 190.0]
+foreach inst $spare_cells {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Global routing

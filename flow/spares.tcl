@@ -119,15 +119,15 @@ proc create_spare_cluster {block index x_um y_um} {
     return $cells
 }
 
-# Plans and creates the clusters from the placed logic. Returns the cells.
-proc place_spare_cells {block reports_dir share reach} {
+set ::spare_plan_script [file normalize [file join [file dirname [info script]] .. scripts spare_plan.py]]
+
+# Centres of the logic cells, one "x y" pair in um a line. Returns their count.
+proc write_logic_centres {block path} {
     set dbu [$block getDefUnits]
     set logic 0
-    set cells_file [file join $reports_dir spare_logic_cells.txt]
-    set handle [open $cells_file w]
+    set handle [open $path w]
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -136,33 +136,177 @@ proc place_spare_cells {block reports_dir share reach} {
         incr logic
     }
     close $handle
-    set rows_file [file join $reports_dir spare_rows.txt]
-    set handle [open $rows_file w]
+    return $logic
+}
+
+proc write_row_pieces {block path} {
+    set dbu [$block getDefUnits]
+    set handle [open $path w]
     foreach row [$block getRows] {
         set box [$row getBBox]
         puts $handle [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
     close $handle
+}
 
-    set size [spare_cluster_size]
-    set wanted [expr {int(ceil($share * $logic / double($size)))}]
-    set sites_file [file join $reports_dir spare_sites.txt]
-    puts [exec python3 [file join [file dirname [info script]] .. scripts spare_plan.py] \
-        --cells $cells_file --rows $rows_file --clusters $wanted --reach $reach --bin 9.0 7.56 --out $sites_file]
+# Centres and kinds of the spare cells, one "x y kind" line each.
+proc write_spare_centres {block path} {
+    set dbu [$block getDefUnits]
+    set handle [open $path w]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_c\d+_([a-z0-9]+)_\d+$} [$inst getName] - kind] || $kind eq "tie"} {
+            continue
+        }
+        set box [$inst getBBox]
+        puts $handle [format "%.3f %.3f %s" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $kind]
+    }
+    close $handle
+}
 
-    set spares {}
-    set index 0
+# A cell on a clock net, as driver or sink.
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A logic cell that may be moved aside for a spare flip-flop. Cells of the
+# clock trees stay, so the tree and the SRAM clock leads are kept.
+proc movable_logic {inst} {
+    return [expr {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_c* [$inst getName]]
+                  && ![on_clock_net $inst]}]
+}
+
+# Boxes of every placed standard cell, one "x0 y0 x1 movable" line in um each.
+proc write_cell_boxes {block path} {
+    set dbu [$block getDefUnits]
+    set handle [open $path w]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        puts $handle [format "%.3f %.3f %.3f %d" [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [movable_logic $inst]]
+    }
+    close $handle
+}
+
+# Creates a cluster at each site of a plan file, numbered on from the clusters
+# already made. A site line may also give the flip-flop's place. Returns the
+# cells.
+proc create_spare_clusters {block sites_file} {
+    set dbu [$block getDefUnits]
+    set cells {}
     set handle [open $sites_file]
     foreach line [split [read $handle] "\n"] {
         if {[llength $line] < 2} {
             continue
         }
-        lassign $line x y
-        set spares [concat $spares [create_spare_cluster $block $index $x $y]]
-        incr index
+        lassign $line x y - flop_x flop_y
+        set cells [concat $cells [create_spare_cluster $block $::spare_clusters $x $y]]
+        if {$flop_y ne ""} {
+            set flop [$block findInst [format "spare_c%03d_sdfr_0" $::spare_clusters]]
+            set x [expr {round($flop_x * $dbu)}]
+            set y [expr {round($flop_y * $dbu)}]
+            $flop setOrient [[nearest_row $block $x [expr {$y + 1}]] getOrient]
+            $flop setLocation $x $y
+            $flop setPlacementStatus FIRM
+        }
+        incr ::spare_clusters
     }
     close $handle
-    puts [format "spares: %d clusters of %d spare cells and their ties for %d logic cells" $index $size $logic]
+    return $cells
+}
+
+# Every other movable cell is held as FIRM while the new spares are
+# legalized, so that no logic cell, clock buffer or SRAM lead buffer moves.
+# A spare flip-flop already put in place has the small logic cells under it
+# released, and the legalizer moves those aside.
+proc legalize_spares {block cells} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_c* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    set released [dict create]
+    foreach flop $cells {
+        if {[$flop getPlacementStatus] ne "FIRM"} {
+            continue
+        }
+        set box [$flop getBBox]
+        foreach inst $held {
+            set other [$inst getBBox]
+            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMin] == [$box yMin]
+                    && ![on_clock_net $inst]} {
+                dict set released $inst [$inst getLocation]
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+    detailed_placement
+
+    set most 0
+    dict for {inst location} $released {
+        lassign $location x y
+        lassign [$inst getLocation] new_x new_y
+        set most [expr {max($most, abs($new_x - $x) + abs($new_y - $y))}]
+    }
+    if {[dict size $released]} {
+        puts [format "spares: %d logic cells moved aside for spare flip-flops, at most %.2f um" \
+            [dict size $released] [expr {$most / double([$block getDefUnits])}]]
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $cells {
+        $inst setPlacementStatus FIRM
+    }
+    check_placement -verbose
+}
+
+# Plans the clusters at the planning radius on the logic as it stands, places
+# and legalizes them, then adds clusters wherever a logic cell or a row is
+# farther than aim from some kind, in up to three rounds. Returns the cells.
+proc place_spare_cells {block reports_dir share reach aim} {
+    set cells_file  [file join $reports_dir spare_logic_cells.txt]
+    set rows_file   [file join $reports_dir spare_rows.txt]
+    set sites_file  [file join $reports_dir spare_sites.txt]
+    set spares_file [file join $reports_dir spare_cells.txt]
+    set boxes_file  [file join $reports_dir spare_boxes.txt]
+    set logic [write_logic_centres $block $cells_file]
+    write_row_pieces $block $rows_file
+
+    set size [spare_cluster_size]
+    set wanted [expr {int(ceil($share * $logic / double($size)))}]
+    write_cell_boxes $block $boxes_file
+    puts [exec python3 $::spare_plan_script --cells $cells_file --rows $rows_file --boxes $boxes_file \
+        --clusters $wanted --reach $reach --bin 9.0 7.56 --out $sites_file]
+    set ::spare_clusters 0
+    set spares [create_spare_clusters $block $sites_file]
+    legalize_spares $block $spares
+
+    for {set round 1} {1} {incr round} {
+        write_spare_centres $block $spares_file
+        write_cell_boxes $block $boxes_file
+        set added_file [file join $reports_dir spare_sites_$round.txt]
+        puts [exec python3 $::spare_plan_script --cells $cells_file --rows $rows_file \
+            --spares $spares_file --boxes $boxes_file --aim $aim --reach $reach --bin 9.0 7.56 --out $added_file]
+        if {$round > 3 || [file size $added_file] == 0} {
+            break
+        }
+        set added [create_spare_clusters $block $added_file]
+        legalize_spares $block $added
+        set spares [concat $spares $added]
+    }
+    puts [format "spares: %d clusters of %d spare cells and their ties for %d logic cells" $::spare_clusters $size $logic]
     return $spares
 }

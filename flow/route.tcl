@@ -27,9 +27,11 @@ set_max_transition 0.75 [current_design]
 # room for a cluster's width and for legalization, which moves the spares
 # alone. Clusters are then added wherever a cell or a row has some kind
 # farther than 190 um, which leaves 10 um for the buffers that repair on
-# global and routed wires still adds. Repair leaves the spares alone.
+# global and routed wires still adds. Those add about 5% more cells, so the
+# share is 1.05% here to end near 1% of the final cells. Repair leaves the
+# spares alone.
 set block [ord::get_db_block]
-set spare_cells [place_spare_cells $block $reports_dir 0.0100 175.0 190.0]
+set spare_cells [place_spare_cells $block $reports_dir 0.0105 175.0 190.0]
 foreach inst $spare_cells {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {

@@ -45,6 +45,12 @@ run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 run_sim_from_x = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
 	--threads $(VERIF_THREADS) $(3) > $(4) 2>&1
 
+# The same run with each net's time high and toggle count written as SAIF,
+# for the nets under SCOPE over the whole run.
+# $(call run_sim_activity,FILE_LIST,TOP,PLUSARGS,SCOPE,SAIF,THREADS,LOG)
+run_sim_activity = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
+	--threads $(6) --activity $(5) --activity-scope $(4) $(3) > $(7) 2>&1
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------

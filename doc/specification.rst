@@ -769,17 +769,18 @@ open. The flip-flop's ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are all
 low, so it is held in reset with its clock stopped. It is on no clock tree
 and no scan chain.
 
-The clusters are planned after global placement, from the placed logic and
-from every row, so that logic added later by repair, the clock tree and hold
-repair is covered too. They start on a hexagonal lattice whose circles of
-175 um cover the core, one for each lattice point that serves a row, moved
-onto the logic where a point falls on a macro. Clusters are then added by
-splitting the one that serves the most logic cells, until the spares are
-1.08% of the placed cells. Repair, the tree and hold buffers add about 8%
-more, so the spares end near 1% of the final cells. The clusters are placed
-and legalized before the clock tree and fixed. The planning radius leaves
-25 um for a cluster's own width and for legalization within the limit of
-200 um from every logic cell to a spare of each kind.
+The clusters are planned at the start of the route stage, after the clock
+tree and its repair and before global routing, from the logic cells where
+they stand and from every row. They start on a hexagonal lattice whose
+circles of 175 um cover the core, one for each lattice point that serves a
+row, moved onto the logic where a point falls on a macro, and clusters are
+added until the spares are 1.05% of the cells. Only the spares are
+legalized, and every other cell is held in place, so no logic cell, clock
+buffer or SRAM lead buffer moves. Up to three audit rounds then add a
+cluster wherever a logic cell or an empty row lies more than 190 um from a
+spare of some kind. Routing repair adds a few more cells, so the spares end
+near 1% of the final cells within the limit of 200 um from every logic cell
+to a spare of each kind.
 
 A change that takes a spare disconnects each input that it uses from the
 tie and connects it to its new net, and connects the output to a new net or

@@ -56,6 +56,11 @@ run_sim_from_x = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1
 run_reference = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	--remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
 
+# The same reference from the sources named in a file list.
+# $(call run_reference_list,FILE_LIST,OUT_FILE,LOG)
+run_reference_list = $(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	--remove-port scan_out --findings $(2).findings -o $(2) $$(cat $(1)) > $(3) 2>&1
+
 # $(call run_equiv,WORK_DIR,LOG): the job and its inputs lie in WORK_DIR/in.
 run_equiv = cd $(1) && $(EQUIV_TOOL) --config in/job.yaml > $(2) 2>&1
 
@@ -74,6 +79,11 @@ EQUIV_LAYOUT_JOB := tools/equiv_layout.yaml
 # The synthesized netlist against the word-level copy of the RTL that synthesis
 # writes, register by register, which takes about five minutes.
 EQUIV_REGISTER_JOB := tools/equiv_registers.yaml
+
+# Revision 2's RTL against the synthesized netlist, both with their clock
+# gates rewritten as load enables. Every difference is listed, so that the
+# expected points can be matched exactly.
+EQUIV_REVISION2_JOB := tools/equiv_revision2.yaml
 
 # $(call write_equiv_job,TEMPLATE,JOB_FILE)
 write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(equiv_libraries)|g" \

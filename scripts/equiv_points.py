@@ -22,6 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="equivalence report (JSON) of a failed proof")
     parser.add_argument("--expected", required=True, help="points that must differ, one a line")
+    parser.add_argument("--status", type=int, help="exit status of the proof, 0 or 1 for a verdict")
     arguments = parser.parse_args()
 
     failed = 0
@@ -48,7 +49,21 @@ def main():
             renamed.append(f"{golden} against {candidate}")
         print(f"differs: {golden}")
 
+    # A proof with no expected point must pass outright.
+    if not expected:
+        checks = [
+            (arguments.status in (None, 0), f"status {arguments.status} of the proof"),
+            (verdict == "EQUIVALENT" and not differences, f"verdict {verdict}, {compared} points compared, "
+             f"{len(differences)} differ, none expected"),
+        ]
+        for good, text in checks:
+            print(f"{text}  {'pass' if good else 'FAIL'}")
+            failed += 0 if good else 1
+        print(f"equiv_points: {len(checks) - failed} passed, {failed} failed")
+        return 1 if failed else 0
+
     checks = [
+        (arguments.status in (None, 1), f"status {arguments.status} of the proof"),
         (verdict == "NOT-EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
         (not truncated, f"list {len(differences)} differences, {'truncated' if truncated else 'complete'}"),
         (not renamed, f"names {len(renamed)} differences between points of other names"),

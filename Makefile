@@ -425,13 +425,24 @@ check-scan-enable-bad:
 	    --report $(BAD_OUT)/scan_enable.rpt,$(BAD_OUT)/scan_enable.log)
 	@grep -q "^miss: u_second/SCE is not timed from scan_en$$" $(BAD_OUT)/scan_enable.log
 
+# One clock gate has its scan enable tied low and one takes it through an AND
+# gate. Both must fail, and the gate behind a buffer must pass.
+check-scan-enable-gate-bad:
+	@$(call refused,python3 scripts/scan_enable.py --netlist $(BAD)/scan_enable_gate_bad/bad.v \
+	    --top scan_enable_gate_bad --sdc $(BAD)/scan_enable_gate_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) \
+	    --fast-libs $(FAST_LIB_FILES) --report $(BAD_OUT)/scan_enable_gate.rpt,$(BAD_OUT)/scan_enable_gate.log)
+	@grep -q "^miss: u_tied_gate/SCE is driven from -, not from scan_en through buffers$$" $(BAD_OUT)/scan_enable_gate.log
+	@grep -q "^miss: u_logic_gate/SCE is driven from u_scan_and/X, not from scan_en through buffers$$" \
+	    $(BAD_OUT)/scan_enable_gate.log
+	@! grep -q "^miss: u_open_gate/SCE is driven" $(BAD_OUT)/scan_enable_gate.log
+
 check-utilization-bad:
 	@$(call refused,python3 scripts/utilization.py --floorplan-def $(BAD)/utilization_bad/bad.def \
 	    --lef $(SC_LEF) --report $(BAD_OUT)/utilization.rpt,$(BAD_OUT)/utilization.log)
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
               check-utilization-bad check-pins-bad check-scan-enable-bad check-spares-bad check-spares-taken-bad eco-spare-bad \
-              equiv-revision2-bad
+              check-scan-enable-gate-bad equiv-revision2-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \

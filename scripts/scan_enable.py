@@ -45,12 +45,13 @@ def corner_slacks(libraries, spef, work, corner):
     pins = {}
     for line in out.read_text().splitlines()[1:]:
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != 6:
             sys.exit(f"scan_enable: unparsed line in {out}: {line}")
-        pin, master, net, slack_max, slack_min = fields
+        pin, master, net, slack_max, slack_min, source = fields
         if SPARE_PIN.match(pin) and SPARE_TIE.match(net):
             spares.add(pin)
             continue
+        sources[pin] = source
         try:
             pins[pin] = (master, float(slack_max), float(slack_min))
         except ValueError:
@@ -66,6 +67,7 @@ def kind(master):
 
 
 spares = set()
+sources = {}
 with tempfile.TemporaryDirectory() as work:
     slow = corner_slacks(arguments.slow_libs, arguments.slow_spef, work, "slow")
     fast = corner_slacks(arguments.fast_libs, arguments.fast_spef, work, "fast")
@@ -97,6 +99,15 @@ for name in ("flip-flop", "clock gate"):
         misses.append(f"{pin} is not timed from scan_en")
     if len(untimed) > 10:
         misses.append(f"{len(untimed) - 10} more untimed {name} pins")
+
+    # Shift must open every clock gate, so its SCE takes scan_en through
+    # buffers alone: a timed path through other logic is not enough.
+    if name == "clock gate":
+        closed = sorted(pin for pin in chosen if sources.get(pin) != "scan_en")
+        for pin in closed[:10]:
+            misses.append(f"{pin} is driven from {sources.get(pin)}, not from scan_en through buffers")
+        if len(closed) > 10:
+            misses.append(f"{len(closed) - 10} more clock gates not driven from scan_en")
     if setup < 0:
         misses.append(f"setup {setup:.3f} ns at {setup_pin}")
     if hold < 0:

@@ -8,15 +8,35 @@ source [file join [file dirname [info script]] timer_session.tcl]
 # Scan-enable pins by kind
 # ------------------------------------------------------------------------------
 
+# The port or pin that drives a net through buffers alone, or "-" for a
+# constant or an open pin.
+proc buffered_source {net} {
+    while {[llength $net]} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $drivers]} {
+            set port [get_ports -quiet [get_full_name $net]]
+            return [expr {[llength $port] ? [get_full_name $port] : "-"}]
+        }
+        set driver [lindex $drivers 0]
+        set cell [get_cells -of_objects $driver]
+        if {[llength $drivers] > 1 || ![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+            return [get_full_name $driver]
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return "-"
+}
+
 # A pin that no constrained path reaches reads an infinite slack, which the
 # report counts as untimed.
 set out [open $env(OUT) w]
-puts $out "pin\tmaster\tnet\tslack_max_ns\tslack_min_ns"
+puts $out "pin\tmaster\tnet\tslack_max_ns\tslack_min_ns\tsource"
 foreach pin [get_pins -hierarchical */SCE] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set net [get_nets -quiet -of_objects $pin]
     set net_name [expr {[llength $net] ? [get_full_name $net] : "-"}]
-    puts $out "[get_full_name $pin]\t$master\t$net_name\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+    set source [buffered_source $net]
+    puts $out "[get_full_name $pin]\t$master\t$net_name\t[get_property $pin slack_max]\t[get_property $pin slack_min]\t$source"
 }
 close $out
 

@@ -35,7 +35,7 @@ foreach pin [get_pins -hierarchical */SCE] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set net [get_nets -quiet -of_objects $pin]
     set net_name [expr {[llength $net] ? [get_full_name $net] : "-"}]
-    set source [buffered_source $net]
+    set source [expr {[string match *lgcp* $master] ? [buffered_source $net] : "flip-flop"}]
     puts $out "[get_full_name $pin]\t$master\t$net_name\t[get_property $pin slack_max]\t[get_property $pin slack_min]\t$source"
 }
 close $out

@@ -48,8 +48,7 @@ define revision2_proof
 	    $(REV2_INPUTS)/netlist.v $(REV2_EQUIV)/$(1)/in/net.v
 	cp -r $(REV2_INPUTS)/ref.v $(REV2_INPUTS)/ref.v.boxes $(REV2_INPUTS)/stages $(REV2_EQUIV)/$(1)/in/
 	$(call write_equiv_job,$(EQUIV_REVISION2_JOB),$(REV2_EQUIV)/$(1)/in/job.yaml)
-	($(call run_equiv,$$(realpath $(REV2_EQUIV)/$(1)),$$(realpath $(REV2_EQUIV)/$(1))/run.log)); \
-	    echo $$? > $(REV2_EQUIV)/$(1)/status
+	work=$$(realpath $(REV2_EQUIV)/$(1)); ($(call run_equiv,$$work,$$work/run.log)); echo $$? > $$work/status
 endef
 
 # Every compare point must agree except the registers whose loads were
@@ -59,14 +58,17 @@ equiv-revision2: equiv-revision2-inputs
 	python3 scripts/equiv_points.py --report $(REV2_EQUIV)/proof/equiv.json --expected $(REV2_POINTS) \
 	    --status $$(cat $(REV2_EQUIV)/proof/status)
 
-# The netlist with the select of its largest gate tied high, and with that
-# gate's hold multiplexer turned around, must each be refused for differences
-# that were found. The points of the first, with one left out, must be refused
-# too.
+# The netlist with the select of the line buffer's gate tied high, and with
+# that gate's hold multiplexers turned around, must each be refused for
+# differences that were found. Its registers drive the SRAM pins directly,
+# where a fault in a gate of the window was still unanswered after four
+# minutes. The points of the first, with one left out, must be refused too.
+REV2_FAULT_GATE := u_line_buffer.u_clock_gate.u_cell
+
 equiv-revision2-bad: equiv-revision2-inputs
 	@mkdir -p $(BAD_OUT)
-	$(call revision2_proof,fault_high,--fault high)
-	$(call revision2_proof,fault_swap,--fault swap)
+	$(call revision2_proof,fault_high,--fault high --fault-gate $(REV2_FAULT_GATE))
+	$(call revision2_proof,fault_swap,--fault swap --fault-gate $(REV2_FAULT_GATE))
 	@for fault in high swap; do \
 	    $(call refused,python3 scripts/equiv_points.py --report $(REV2_EQUIV)/fault_$$fault/equiv.json \
 	        --expected $(REV2_POINTS) --status $$(cat $(REV2_EQUIV)/fault_$$fault/status),$(BAD_OUT)/equiv_revision2_$$fault.log) \

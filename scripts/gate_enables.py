@@ -365,6 +365,8 @@ def rewrite(text, fault=None, fault_gate=None):
         enable[gate.name] = combine(design, kind, "or", functional, scan, cells) if scan else functional
     if fault_gate is None and gates:
         fault_gate = max(gates, key=lambda gate: len(trees[gate.name][2])).name
+    if fault_gate and not fault_gate.startswith("\\") and "\\" + fault_gate in enable:
+        fault_gate = "\\" + fault_gate
     if fault and fault_gate not in enable:
         raise Refusal(f"no clock gate {fault_gate} for the fault")
     if fault == "high":

@@ -8,7 +8,7 @@ REV2_POINTS := equiv/points.txt
 REV2_EQUIV  := $(BUILD)/equiv_revision2
 REV2_INPUTS := $(REV2_EQUIV)/inputs
 
-.PHONY: equiv-revision2-patch equiv-revision2-inputs equiv-revision2 equiv-revision2-bad
+.PHONY: equiv-revision2-patch equiv-revision2-inputs equiv-revision2 equiv-revision2-bad gate-enables-bad
 
 # ------------------------------------------------------------------------------
 # Reference of revision 2
@@ -77,3 +77,12 @@ equiv-revision2-bad: equiv-revision2-inputs
 	@$(call refused,python3 scripts/equiv_points.py --report $(REV2_EQUIV)/fault_high/equiv.json \
 	    --expected $(BAD_OUT)/equiv_revision2_points.txt --status $$(cat $(REV2_EQUIV)/fault_high/status),$(BAD_OUT)/equiv_revision2_points.log)
 	@grep -q "^unexpected 1 points differ" $(BAD_OUT)/equiv_revision2_points.log
+
+# A flip-flop on the inverted output of a gate, and a gate output that reaches
+# a multiplexer, have no load-enable form and must be refused.
+gate-enables-bad:
+	@$(call refused,python3 scripts/gate_enables.py $(BAD)/gate_enables_bad/falling.v $(BAD_OUT)/falling.v,$(BAD_OUT)/gate_enables_falling.log)
+	@grep -q "u_flop: it takes the falling edge of u_gate's clock$$" $(BAD_OUT)/gate_enables_falling.log
+	@$(call refused,python3 scripts/gate_enables.py $(BAD)/gate_enables_bad/mux.v $(BAD_OUT)/mux.v,$(BAD_OUT)/gate_enables_mux.log)
+	@grep -q "u_gate: its clock reaches u_clock_mux/A0 (sg13g2_mux2_1)" $(BAD_OUT)/gate_enables_mux.log
+

@@ -22,8 +22,9 @@ CLOCK_GATES = {"sg13g2_slgcp_1": ("CLK", "GATE", "SCE", "GCLK"), "sg13g2_lgcp_1"
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
-# Cell name to clock, data and output pin. Cells with a synchronous reset are
-# left out on purpose: a hold on D alone would still let their reset through.
+# Flip-flops taken behind a gate, all with pins CLK, D and Q. Cells with a
+# synchronous reset are left out, because a hold on D alone would still let
+# their reset through while the gate is closed.
 GATE_FLOPS = re.compile(r"sg13g2_s?dfrbpq?_\d+$")
 WORD_FLOPS = {"\\$dff", "\\$adff", "\\$dffe", "\\$adffe", "\\$dffsr", "\\$dffsre", "\\$aldff", "\\$aldffe"}
 
@@ -87,7 +88,7 @@ def parse_instance(index, statement):
     body = statement.strip().rstrip(";").strip()
     match = IDENTIFIER.match(body)
     if not match:
-        return None
+        raise Refusal(f"cannot read the statement: {body[:120]}")
     cell_type = match.group(0)
     if cell_type in ("module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "parameter",
                      "localparam", "supply0", "supply1", "tri"):
@@ -124,6 +125,10 @@ def parse_instance(index, statement):
     return Instance(index, cell_type, name, parameters, pins)
 
 
+def uncommented(statement):
+    return re.sub(r"/\*.*?\*/|//[^\n]*", "", statement, flags=re.S).strip()
+
+
 def single_bit(expression):
     """A plain reference to one net or one bit, else None."""
     match = REFERENCE.fullmatch(expression.strip())
@@ -149,7 +154,7 @@ def references(expression):
 class Design:
     def __init__(self, text):
         self.statements = split_statements(text)
-        modules = [i for i, s in enumerate(self.statements) if re.match(r"\s*(/\*.*?\*/\s*)*module\b", s, re.S)]
+        modules = [i for i, s in enumerate(self.statements) if re.match(r"module\b", uncommented(s))]
         if len(modules) != 1:
             raise Refusal(f"exactly one module is read, found {len(modules)}")
         self.instances = []
@@ -161,7 +166,7 @@ class Design:
         self.wires = []
         self.sinks = defaultdict(list)
         for index, statement in enumerate(self.statements):
-            stripped = re.sub(r"/\*.*?\*/", "", statement, flags=re.S).strip()
+            stripped = uncommented(statement)
             if stripped.startswith("output"):
                 for name in IDENTIFIER.findall(re.sub(r"\[[^\]]*\]", "", stripped[6:])):
                     if name not in ("wire", "reg", "logic"):
@@ -429,7 +434,7 @@ def rewrite(text, fault=None, fault_gate=None):
     out = []
     declared = False
     for index, statement in enumerate(design.statements):
-        bare = re.sub(r"/\*.*?\*/", "", statement, flags=re.S).strip()
+        bare = uncommented(statement)
         if not declared and index and not re.match(r"(module|input|output|inout|wire|reg)\b", bare):
             out.append("\n" + "".join(design.wires))
             declared = True
@@ -466,6 +471,7 @@ def main():
         text, counts, kind = rewrite(Path(arguments.source).read_text(), arguments.fault, arguments.fault_gate)
     except Refusal as refusal:
         print(f"gate_enables: refused: {refusal}")
+        print("gate_enables: 0 passed, 1 failed")
         return 1
     Path(arguments.target).write_text(text)
     lines = [f"{'gate':<50} {'cells':>7} {'bits':>7} {'depth':>5}"]

@@ -53,8 +53,8 @@ def main():
     if not expected:
         checks = [
             (arguments.status in (None, 0), f"status {arguments.status} of the proof"),
-            (verdict == "EQUIVALENT" and not differences, f"verdict {verdict}, {compared} points compared, "
-             f"{len(differences)} differ, none expected"),
+            (verdict == "EQUIVALENT", f"verdict {verdict}, {compared} points compared, none expected to differ"),
+            (not found, f"unexpected {len(found)} points differ beyond the 0 expected"),
         ]
         for good, text in checks:
             print(f"{text}  {'pass' if good else 'FAIL'}")

@@ -51,8 +51,10 @@ define revision2_proof
 	work=$$(realpath $(REV2_EQUIV)/$(1)); ($(call run_equiv,$$work,$$work/run.log)); echo $$? > $$work/status
 endef
 
-# Every compare point must agree except the registers whose loads were
-# narrowed, which are listed in the points file, exactly.
+# Every compare point must agree except those in the points file, exactly.
+# With free registers the compare points are the ports and the SRAM pins, so a
+# register whose load was narrowed needs no entry while its stale value reaches
+# none of them.
 equiv-revision2: equiv-revision2-inputs
 	$(call revision2_proof,proof,)
 	python3 scripts/equiv_points.py --report $(REV2_EQUIV)/proof/equiv.json --expected $(REV2_POINTS) \

@@ -46,13 +46,18 @@ set tap_fanout    8
 set lead_slew     0.15
 
 # Lead buffer chains and their delay, as estimated for ranking. Three sizes
-# give steps finer than one buffer's delay.
+# give steps finer than one buffer's delay. The read captures sit behind
+# clock gates of their own, so near some macros the nearest ungated taps run
+# up to 0.5 ns ahead of them, and chains of three and four buffers are kept
+# for those.
 set lead_chains {
     {}                        0.00
     {sg13g2_buf_4}            0.09
     {sg13g2_buf_2}            0.11
     {sg13g2_buf_1}            0.13
     {sg13g2_buf_2 sg13g2_buf_2} 0.22
+    {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} 0.33
+    {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} 0.44
 }
 
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules

@@ -14,9 +14,11 @@ REV2_INPUTS := $(REV2_EQUIV)/inputs
 # Reference of revision 2
 # ------------------------------------------------------------------------------
 
-# Written from the history, and committed with every RTL change after the
-# revision. The checksums in its head let a checkout without history prove
-# that the copy it gives back is revision 2's RTL.
+# Written from the history. Run this target again and commit its patch
+# whenever rtl/ or design.json changes, because the reference build refuses a
+# patch that no longer gives back revision 2. The checksums in its head let a
+# checkout without history prove that the copy it gives back is revision 2's
+# RTL.
 equiv-revision2-patch:
 	python3 scripts/revision_reference.py write --base $(REV2_BASE) --out $(REV2_PATCH) \
 	    --title "release 2.0's RTL against revision 2's" --target $@

@@ -91,6 +91,7 @@ EQUIV_REGISTER_JOB := tools/equiv_registers.yaml
 # expected points can be matched exactly.
 EQUIV_REVISION2_JOB := tools/equiv_revision2.yaml
 
-# $(call write_equiv_job,TEMPLATE,JOB_FILE)
+# The wall time, where a template asks for one, is given by the caller.
+# $(call write_equiv_job,TEMPLATE,JOB_FILE[,WALL_SECONDS])
 write_equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e "s|@LIBS@|$(equiv_libraries)|g" \
-	-e 's|@THREADS@|$(THREADS)|g' $(1) > $(2)
+	-e 's|@THREADS@|$(THREADS)|g' -e 's|@WALL@|$(3)|g' $(1) > $(2)

@@ -40,47 +40,77 @@ equiv-revision2-inputs: $(BUILD)/1_synth.v
 # Proofs
 # ------------------------------------------------------------------------------
 
-# One proof in a folder of its own. The netlist's gates are rewritten there,
-# with the options given (a fault for the bad cases), and the exit status of
-# the proof is kept beside its report.
-# $(call revision2_proof,NAME,OPTIONS)
-define revision2_proof
+# Each proof runs in a folder of its own. The netlist's gates are rewritten
+# there with the options given (the narrowed gates, and a fault for the bad
+# cases), and the exit status of the proof is kept beside its report.
+# $(call revision2_rewrite,NAME,OPTIONS)
+define revision2_rewrite
 	rm -rf $(REV2_EQUIV)/$(1); mkdir -p $(REV2_EQUIV)/$(1)/in
 	python3 scripts/gate_enables.py $(2) --report $(REV2_EQUIV)/$(1)/netlist_gates.rpt \
 	    $(REV2_INPUTS)/netlist.v $(REV2_EQUIV)/$(1)/in/net.v
+endef
+
+# $(call revision2_run,NAME,WALL_SECONDS)
+define revision2_run
 	cp -r $(REV2_INPUTS)/ref.v $(REV2_INPUTS)/ref.v.boxes $(REV2_INPUTS)/stages $(REV2_EQUIV)/$(1)/in/
-	$(call write_equiv_job,$(EQUIV_REVISION2_JOB),$(REV2_EQUIV)/$(1)/in/job.yaml)
+	$(call write_equiv_job,$(EQUIV_REVISION2_JOB),$(REV2_EQUIV)/$(1)/in/job.yaml,$(2))
 	work=$$(realpath $(REV2_EQUIV)/$(1)); ($(call run_equiv,$$work,$$work/run.log)); echo $$? > $$work/status
 endef
 
-# Every compare point must agree except those in the points file, exactly.
-# With free registers the compare points are the ports and the SRAM pins, so a
-# register whose load was narrowed needs no entry while its stale value reaches
-# none of them.
-equiv-revision2: equiv-revision2-inputs
-	$(call revision2_proof,proof,)
-	python3 scripts/equiv_points.py --report $(REV2_EQUIV)/proof/equiv.json --expected $(REV2_POINTS) \
-	    --status $$(cat $(REV2_EQUIV)/proof/status)
+# The narrowed loads of release 2.0 read a register only when it was loaded,
+# which the proof against free registers and free SRAM outputs can't show.
+# Their gates are opened instead, so that those registers load as revision 2's
+# did. The points file must name exactly the registers that were opened, and
+# every other gate is proved as an enable.
+REV2_NARROWED := equiv/narrowed.txt
+REV2_WALL     := 3600
 
-# The netlist with the select of the line buffer's gate tied high, and with
-# that gate's hold multiplexers turned around, must each be refused for
-# differences that were found. Its registers drive the SRAM pins directly,
-# where a fault in a gate of the window was still unanswered after four
-# minutes. The points of the first, with one left out, must be refused too.
-REV2_FAULT_GATE := u_line_buffer.u_clock_gate.u_cell
+equiv-revision2: equiv-revision2-inputs
+	$(call revision2_rewrite,proof,--narrowed $(REV2_NARROWED))
+	python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/proof/netlist_gates.rpt --expected $(REV2_POINTS)
+	$(call revision2_run,proof,$(REV2_WALL))
+	python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/proof/netlist_gates.rpt --expected $(REV2_POINTS) \
+	    --report $(REV2_EQUIV)/proof/equiv.json --status $$(cat $(REV2_EQUIV)/proof/status)
+
+# Bad cases, all of which must be refused:
+#   points_short   the points file without the baseline capture
+#   fault_high     the line buffer's gate select tied high
+#   fault_swap     the same gate's hold multiplexers turned around
+#   unopened       the baseline capture's gate left closed, with the points
+#                  file to match, so that the proof alone must refuse it
+# The faults sit in the line buffer because its registers drive the SRAM pins
+# directly, where a fault in a gate of the window was still unanswered after
+# four minutes. The unopened case may end with a difference or with no
+# answer, and its wall time is bounded by the job.
+REV2_FAULT_GATE   := u_line_buffer.u_clock_gate.u_cell
+REV2_UNOPENED     := u_tile_statistics.u_store_capture_gate.u_cell
+REV2_UNOPENED_REG := u_tile_statistics.store_capture[*]
+REV2_BAD_WALL     := 600
 
 equiv-revision2-bad: equiv-revision2-inputs
 	@mkdir -p $(BAD_OUT)
-	$(call revision2_proof,fault_high,--fault high --fault-gate $(REV2_FAULT_GATE))
-	$(call revision2_proof,fault_swap,--fault swap --fault-gate $(REV2_FAULT_GATE))
+	$(call revision2_rewrite,points_short,--narrowed $(REV2_NARROWED))
+	grep -vxF '$(REV2_UNOPENED_REG)' $(REV2_POINTS) > $(BAD_OUT)/equiv_revision2_points.txt
+	@$(call refused,python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/points_short/netlist_gates.rpt \
+	    --expected $(BAD_OUT)/equiv_revision2_points.txt,$(BAD_OUT)/equiv_revision2_points.log)
+	@grep -q "^missing 64 opened registers" $(BAD_OUT)/equiv_revision2_points.log
+	$(call revision2_rewrite,fault_high,--narrowed $(REV2_NARROWED) --fault high --fault-gate $(REV2_FAULT_GATE))
+	$(call revision2_run,fault_high,$(REV2_BAD_WALL))
+	$(call revision2_rewrite,fault_swap,--narrowed $(REV2_NARROWED) --fault swap --fault-gate $(REV2_FAULT_GATE))
+	$(call revision2_run,fault_swap,$(REV2_BAD_WALL))
 	@for fault in high swap; do \
-	    $(call refused,python3 scripts/equiv_points.py --report $(REV2_EQUIV)/fault_$$fault/equiv.json \
-	        --expected $(REV2_POINTS) --status $$(cat $(REV2_EQUIV)/fault_$$fault/status),$(BAD_OUT)/equiv_revision2_$$fault.log) \
+	    $(call refused,python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/fault_$$fault/netlist_gates.rpt \
+	        --expected $(REV2_POINTS) --report $(REV2_EQUIV)/fault_$$fault/equiv.json \
+	        --status $$(cat $(REV2_EQUIV)/fault_$$fault/status),$(BAD_OUT)/equiv_revision2_$$fault.log) \
 	    && grep -q "^verdict NOT-EQUIVALENT" $(BAD_OUT)/equiv_revision2_$$fault.log || exit 1; done
-	sed -n 's/^differs: //p' $(BAD_OUT)/equiv_revision2_high.log | sed 1d > $(BAD_OUT)/equiv_revision2_points.txt
-	@$(call refused,python3 scripts/equiv_points.py --report $(REV2_EQUIV)/fault_high/equiv.json \
-	    --expected $(BAD_OUT)/equiv_revision2_points.txt --status $$(cat $(REV2_EQUIV)/fault_high/status),$(BAD_OUT)/equiv_revision2_points.log)
-	@grep -q "^unexpected 1 points differ" $(BAD_OUT)/equiv_revision2_points.log
+	grep -vxF '$(REV2_UNOPENED)' $(REV2_NARROWED) > $(BAD_OUT)/equiv_revision2_narrowed.txt
+	$(call revision2_rewrite,unopened,--narrowed $(BAD_OUT)/equiv_revision2_narrowed.txt)
+	$(call revision2_run,unopened,$(REV2_BAD_WALL))
+	@$(call refused,python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/unopened/netlist_gates.rpt \
+	    --expected $(BAD_OUT)/equiv_revision2_points.txt --report $(REV2_EQUIV)/unopened/equiv.json \
+	    --status $$(cat $(REV2_EQUIV)/unopened/status),$(BAD_OUT)/equiv_revision2_unopened.log)
+	@grep -q "^extra 0 points" $(BAD_OUT)/equiv_revision2_unopened.log \
+	    && grep -q "^status [12] of the proof  FAIL" $(BAD_OUT)/equiv_revision2_unopened.log
 
 # A flip-flop on the inverted output of a gate, and a gate output that reaches
 # a multiplexer, have no load-enable form and must be refused.
@@ -89,4 +119,3 @@ gate-enables-bad:
 	@grep -q "u_flop: it takes the falling edge of u_gate's clock$$" $(BAD_OUT)/gate_enables_falling.log
 	@$(call refused,python3 scripts/gate_enables.py $(BAD)/gate_enables_bad/mux.v $(BAD_OUT)/mux.v,$(BAD_OUT)/gate_enables_mux.log)
 	@grep -q "u_gate: its clock reaches u_clock_mux/A0 (sg13g2_mux2_1)" $(BAD_OUT)/gate_enables_mux.log
-

@@ -1,80 +1,97 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# equiv_points.py : compare points where two netlists differ
+# equiv_points.py : opened registers and the verdict of a proof
 # ==============================================================================
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
 
 def read_points(path):
-    points = set()
+    points = []
     for line in Path(path).read_text().splitlines():
         line = line.split("#", 1)[0].strip()
         if line:
-            points.add(line)
+            points.append(line)
     return points
+
+
+def name_pattern(text):
+    return re.compile("".join("[^.]*" if part == "*" else re.escape(part) for part in re.split(r"(\*)", text)))
+
+
+def read_registers(path):
+    opened, kept = set(), set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 3 and fields[0] == "register":
+            (opened if fields[2] == "opened" else kept).add(fields[1])
+    if not opened | kept:
+        raise ValueError(f"no registers in {path}")
+    return opened, kept
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True, help="equivalence report (JSON) of a failed proof")
-    parser.add_argument("--expected", required=True, help="points that must differ, one a line")
-    parser.add_argument("--status", type=int, help="exit status of the proof, 0 or 1 for a verdict")
+    parser.add_argument("--gates", required=True, help="report of the gate rewrite, with every flip-flop")
+    parser.add_argument("--expected", required=True, help="registers of the opened gates, one name pattern a line")
+    parser.add_argument("--report", help="equivalence report (JSON) of the proof, which must be equivalent")
+    parser.add_argument("--status", type=int, help="exit status of the proof")
     arguments = parser.parse_args()
 
-    failed = 0
     try:
-        report = json.loads(Path(arguments.report).read_text())
-        expected = read_points(arguments.expected)
-        verdict = report["verdict"]
-        comparison = report["comparison"]
-        differences = comparison["differences"]
-        truncated = comparison["differences_truncated"]
-        compared = comparison["compare_points_compared"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f"equiv_points: cannot read the report or the points: {error}")
+        opened, kept = read_registers(arguments.gates)
+        points = read_points(arguments.expected)
+    except (OSError, ValueError) as error:
+        print(f"equiv_points: cannot read the registers or the points: {error}")
         print("equiv_points: 0 passed, 1 failed")
         return 1
 
-    # Points of the report
-    found = set()
-    renamed = []
-    for difference in differences:
-        golden, candidate = difference.get("golden"), difference.get("candidate")
-        found.add(golden)
-        if golden != candidate:
-            renamed.append(f"{golden} against {candidate}")
-        print(f"differs: {golden}")
-
-    # A proof with no expected point must pass outright.
-    if not expected:
-        checks = [
-            (arguments.status in (None, 0), f"status {arguments.status} of the proof"),
-            (verdict == "EQUIVALENT", f"verdict {verdict}, {compared} points compared, none expected to differ"),
-            (not found, f"unexpected {len(found)} points differ beyond the 0 expected"),
-        ]
-        for good, text in checks:
-            print(f"{text}  {'pass' if good else 'FAIL'}")
-            failed += 0 if good else 1
-        print(f"equiv_points: {len(checks) - failed} passed, {failed} failed")
-        return 1 if failed else 0
-
+    # Points against the opened registers
+    covered = set()
+    extra = []
+    for point in points:
+        pattern = name_pattern(point)
+        matched = {name for name in opened | kept if pattern.fullmatch(name)}
+        if not matched or matched & kept:
+            extra.append(f"{point} ({len(matched & opened)} opened, {len(matched & kept)} kept)")
+        covered |= matched & opened
+    missing = sorted(opened - covered)
     checks = [
-        (arguments.status in (None, 1), f"status {arguments.status} of the proof"),
-        (verdict == "NOT-EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
-        (not truncated, f"list {len(differences)} differences, {'truncated' if truncated else 'complete'}"),
-        (not renamed, f"names {len(renamed)} differences between points of other names"),
-        (not found - expected, f"unexpected {len(found - expected)} points differ beyond the {len(expected)} expected"),
-        (not expected - found, f"missing {len(expected - found)} expected points do not differ"),
+        (bool(opened), f"opened {len(opened)} registers, {len(points)} points"),
+        (not missing, f"missing {len(missing)} opened registers that no point names"),
+        (not extra, f"extra {len(extra)} points that name no opened register or a kept one"),
     ]
+
+    # Verdict of the proof
+    if arguments.report is not None:
+        try:
+            report = json.loads(Path(arguments.report).read_text())
+            verdict = report["verdict"]
+            comparison = report["comparison"]
+            differences = comparison["differences"]
+            compared = comparison["compare_points_compared"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            verdict, differences, compared = f"unreadable ({error})", [], 0
+        for difference in differences:
+            print(f"differs: {difference.get('golden')}")
+        checks += [
+            (arguments.status == 0, f"status {arguments.status} of the proof"),
+            (verdict == "EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
+            (not differences, f"differences {len(differences)} reported"),
+        ]
+
+    failed = 0
     for good, text in checks:
         print(f"{text}  {'pass' if good else 'FAIL'}")
         failed += 0 if good else 1
-    for point in sorted(found - expected) + sorted(expected - found):
-        print(f"  {point}")
+    for name in missing[:20]:
+        print(f"  missing: {name}")
+    for point in extra:
+        print(f"  extra: {point}")
     print(f"equiv_points: {len(checks) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

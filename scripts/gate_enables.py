@@ -306,6 +306,55 @@ def sink_list(design, net):
 
 
 # ------------------------------------------------------------------------------
+# Narrowed loads
+# ------------------------------------------------------------------------------
+
+def name_pattern(text):
+    """A gate or register name in which '*' stands for any text within one
+    level of the hierarchy."""
+    return re.compile("".join("[^.]*" if part == "*" else re.escape(part) for part in re.split(r"(\*)", text)))
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_narrowed(path):
+    entries = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) > 2:
+            raise Refusal(f"{path}:{number}: a gate pattern and at most one gate whose enable it takes")
+        entries.append((fields[0], fields[1] if len(fields) == 2 else None))
+    if not entries:
+        raise Refusal(f"{path}: no gates listed")
+    return entries
+
+
+def match_narrowed(entries, gates):
+    """Each listed gate with the gate whose enable it takes, or None."""
+    by_name = {plain(gate.name): gate for gate in gates}
+    narrowed = {}
+    for pattern, widened in entries:
+        matched = [gate for name, gate in by_name.items() if name_pattern(pattern).fullmatch(name)]
+        if not matched:
+            raise Refusal(f"narrowed gate {pattern} matches no clock gate")
+        if widened is not None and widened not in by_name:
+            raise Refusal(f"narrowed gate {pattern} takes the enable of {widened}, which is no clock gate")
+        for gate in matched:
+            if gate.name in narrowed:
+                raise Refusal(f"{plain(gate.name)} is listed twice")
+            narrowed[gate.name] = by_name[widened] if widened else None
+    return narrowed
+
+
+def register_name(instance):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", plain(instance.name))
+
+
+# ------------------------------------------------------------------------------
 # Rewrite
 # ------------------------------------------------------------------------------
 
@@ -332,9 +381,10 @@ def flop_width(instance):
     return int(match.group(1))
 
 
-def rewrite(text, fault=None, fault_gate=None):
+def rewrite(text, fault=None, fault_gate=None, narrowed_entries=None):
     design = Design(text)
     gates = [instance for instance in design.instances if instance.cell_type in CLOCK_GATES]
+    narrowed = match_narrowed(narrowed_entries, gates) if narrowed_entries else {}
     kinds = {flop_kind(instance.cell_type) for instance in design.instances} - {None}
     kind = "word" if "word" in kinds else "gate"
 
@@ -374,15 +424,31 @@ def rewrite(text, fault=None, fault_gate=None):
         fault_gate = "\\" + fault_gate
     if fault and fault_gate not in enable:
         raise Refusal(f"no clock gate {fault_gate} for the fault")
+    if fault and fault_gate in narrowed:
+        raise Refusal(f"{plain(fault_gate)} is a narrowed gate, so a fault there proves nothing")
     if fault == "high":
         enable[fault_gate] = "1'b1" if kind == "gate" else "1'h1"
+
+    # A narrowed gate adds no term to the select, or the enable of the gate
+    # named with it. That gate must sit on the same clock, with no gate above.
+    for gate, widened in narrowed.items():
+        if widened is None:
+            continue
+        listed = next(instance for instance in gates if instance.name == gate)
+        if widened.name in narrowed or parent[gate] is not None or parent[widened.name] is not None:
+            raise Refusal(f"{plain(gate)} can take the enable only of an unlisted gate, both on the root clock")
+        sources = [single_bit(instance.pins[CLOCK_GATES[instance.cell_type][0]]) for instance in (listed, widened)]
+        if sources[0] != sources[1]:
+            raise Refusal(f"{plain(gate)} and {plain(widened.name)} are on different clocks")
+        enable[gate] = enable[widened.name]
 
     selects = {}
     for gate in gates:
         gates_in_chain = chain(gate)
-        select = enable[gates_in_chain[0].name]
-        for outer in gates_in_chain[1:]:
-            select = combine(design, kind, "and", select, enable[outer.name], cells)
+        terms = [enable[link.name] for link in gates_in_chain if link.name not in narrowed or narrowed[link.name]]
+        select = terms[0] if terms else None
+        for term in terms[1:]:
+            select = combine(design, kind, "and", select, term, cells)
         outermost = gates_in_chain[-1]
         root = outermost.pins[CLOCK_GATES[outermost.cell_type][0]].strip()
         selects[gate.name] = (select, root, len(gates_in_chain))
@@ -391,9 +457,11 @@ def rewrite(text, fault=None, fault_gate=None):
     replaced = {}
     removed = set()
     counts = []
+    opened = {}
     for gate in gates:
         nets, drivers, flops, _ = trees[gate.name]
         select, root, depth = selects[gate.name]
+        is_opened = any(link.name in narrowed for link in chain(gate))
         bits = 0
         for flop in flops:
             upper, inversions = trace_back(design, single_bit(flop.pins["CLK"]))
@@ -402,13 +470,20 @@ def rewrite(text, fault=None, fault_gate=None):
             negative = re.search(r"\.CLK_POLARITY\(\s*1'[bh]0\s*\)", flop.parameters)
             if (inversions + (1 if negative else 0)) % 2:
                 raise Refusal(f"{flop.name}: it takes the falling edge of {gate.name}'s clock")
+            statement = design.statements[flop.index]
+            if select is None:
+                opened[register_name(flop)] = gate.name
+                bits += flop_width(flop) if kind == "word" else 1
+                replaced[flop.index] = replace_pin(statement, "CLK", root)
+                continue
             data = flop.pins.get("D", "").strip()
             output = flop.pins.get("Q", "").strip()
-            statement = design.statements[flop.index]
             if not output:
                 output = design.fresh("gate_hold_q")
                 design.wires.append(f"  wire {output if kind == 'gate' else f'[{flop_width(flop) - 1}:0] ' + output};\n")
                 statement = re.sub(r"\)\s*;\s*$", f", .Q({output}));", statement.rstrip())
+            if is_opened:
+                opened[register_name(flop)] = gate.name
             hold = design.fresh("gate_hold_d")
             arms = (data, output) if fault == "swap" and gate.name == fault_gate else (output, data)
             if kind == "gate":
@@ -428,7 +503,7 @@ def rewrite(text, fault=None, fault_gate=None):
         for driver_kind, where in drivers:
             removed.add(where)
         removed.add(gate.index)
-        counts.append((gate.name, len(flops), bits, depth))
+        counts.append((gate.name, len(flops), bits, depth, "opened" if gate.name in narrowed else "enable"))
 
     # Output, with the new wires ahead of their first use
     out = []
@@ -446,7 +521,9 @@ def rewrite(text, fault=None, fault_gate=None):
         if re.match(r"\s*endmodule", statement):
             out.append("\n" + "".join(cells))
         out.append(statement)
-    return "".join(out), counts, kind
+    registers = {register_name(instance): opened.get(register_name(instance))
+                 for instance in design.instances if flop_kind(instance.cell_type)}
+    return "".join(out), counts, kind, registers
 
 
 def replace_pin(statement, pin, expression):
@@ -464,24 +541,38 @@ def main():
     parser.add_argument("--fault", choices=("high", "swap"), help="bad case: one gate's select tied high, "
                         "or its hold multiplexer's arms swapped")
     parser.add_argument("--fault-gate", help="the gate of the bad case; the one with most flip-flops by default")
-    parser.add_argument("--report", help="table of the gates and the flip-flops rewritten")
+    parser.add_argument("--narrowed", help="clock gates of narrowed loads, whose flip-flops are reclocked "
+                        "without their own enable")
+    parser.add_argument("--report", help="table of the gates, and every flip-flop with the gate that opened it")
     arguments = parser.parse_args()
 
     try:
-        text, counts, kind = rewrite(Path(arguments.source).read_text(), arguments.fault, arguments.fault_gate)
-    except Refusal as refusal:
+        entries = read_narrowed(arguments.narrowed) if arguments.narrowed else None
+        text, counts, kind, registers = rewrite(Path(arguments.source).read_text(), arguments.fault,
+                                                arguments.fault_gate, entries)
+    except (Refusal, OSError) as refusal:
         print(f"gate_enables: refused: {refusal}")
         print("gate_enables: 0 passed, 1 failed")
         return 1
     Path(arguments.target).write_text(text)
-    lines = [f"{'gate':<50} {'cells':>7} {'bits':>7} {'depth':>5}"]
-    for name, flops, bits, depth in sorted(counts):
-        lines.append(f"{name:<50} {flops:>7} {bits:>7} {depth:>5}")
-    lines.append(f"gate_enables: {len(counts)} clock gates, {sum(c[2] for c in counts)} register bits "
-                 f"held by multiplexers ({kind} cells)" + (f", fault {arguments.fault}" if arguments.fault else ""))
-    if arguments.report:
-        Path(arguments.report).write_text("\n".join(lines) + "\n")
+
+    # Gates
+    lines = [f"{'gate':<60} {'cells':>7} {'bits':>7} {'depth':>5}  load"]
+    for name, flops, bits, depth, load in sorted(counts):
+        lines.append(f"{name:<60} {flops:>7} {bits:>7} {depth:>5}  {load}")
+    opened_gates = [count for count in counts if count[4] == "opened"]
+    opened = sorted(name for name, gate in registers.items() if gate)
+    lines.append(f"gate_enables: {len(counts)} clock gates, {sum(c[2] for c in counts if c[4] == 'enable')} "
+                 f"register bits held by multiplexers ({kind} cells), {len(opened_gates)} narrowed gates opened "
+                 f"on {len(opened)} flip-flops" + (f", fault {arguments.fault}" if arguments.fault else ""))
     print("\n".join(lines))
+
+    # Flip-flops
+    if arguments.report:
+        lines.append("")
+        for name, gate in sorted(registers.items()):
+            lines.append(f"register {name} opened {plain(gate)}" if gate else f"register {name} kept")
+        Path(arguments.report).write_text("\n".join(lines) + "\n")
     return 0
 
 

@@ -88,8 +88,17 @@ EQUIV_REGISTER_JOB := tools/equiv_registers.yaml
 
 # Revision 2's RTL against the synthesized netlist, both with their clock
 # gates rewritten as load enables. Every difference is listed, so that the
-# expected points can be matched exactly.
+# expected points can be matched exactly. Both designs start from rst_n and
+# presetn held low for 8 ticks of clk and 7 of pclk, because from free states
+# the two core synchronizers power up apart and the netlist leaves reset
+# first. The edge at which a reset ends is taken as held (race: hold), because
+# each reset is released by a flop on the clock that it resets and its
+# recovery and removal are timed.
 EQUIV_REVISION2_JOB := tools/equiv_revision2.yaml
+
+# A proof from reset names a macro pin by the macro's cell, not its instance.
+# $(call equiv_macro_pin,CELL,PIN)
+equiv_macro_pin = $$box.cell:$(1).$(2)
 
 # The wall time, where a template asks for one, is given by the caller.
 # $(call write_equiv_job,TEMPLATE,JOB_FILE[,WALL_SECONDS])

@@ -38,8 +38,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gates", required=True, help="report of the gate rewrite, with every flip-flop")
     parser.add_argument("--expected", required=True, help="registers of the opened gates, one name pattern a line")
-    parser.add_argument("--report", help="equivalence report (JSON) of the proof, which must be equivalent")
+    parser.add_argument("--report", help="equivalence report (JSON) of the proof, which must be equivalent unless --fails-at is given")
     parser.add_argument("--status", type=int, help="exit status of the proof")
+    parser.add_argument("--fails-at", action="append", default=[],
+                        help="bad case: the proof must fail, at a point under one of these names")
     arguments = parser.parse_args()
 
     try:
@@ -76,13 +78,24 @@ def main():
             compared = comparison["compare_points_compared"]
         except (OSError, ValueError, KeyError, TypeError) as error:
             verdict, differences, compared = f"unreadable ({error})", [], 0
+        points_failed = [str(difference.get("golden")) for difference in differences]
         for difference in differences:
-            print(f"differs: {difference.get('golden')}")
-        checks += [
-            (arguments.status == 0, f"status {arguments.status} of the proof"),
-            (verdict == "EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
-            (not differences, f"differences {len(differences)} reported"),
-        ]
+            print(f"differs: {difference.get('golden')} in frame {difference.get('frames')}")
+        if arguments.fails_at:
+            patterns = [name_pattern(text) for text in arguments.fails_at]
+            stray = [name for name in points_failed if not any(pattern.fullmatch(name) for pattern in patterns)]
+            checks += [
+                (arguments.status == 1, f"status {arguments.status} of the proof, a difference expected"),
+                (verdict == "NOT-EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
+                (bool(points_failed) and not stray, f"failing points {len(points_failed)}, "
+                 f"{len(stray)} outside {' '.join(arguments.fails_at)}"),
+            ]
+        else:
+            checks += [
+                (arguments.status == 0, f"status {arguments.status} of the proof"),
+                (verdict == "EQUIVALENT", f"verdict {verdict}, {compared} points compared"),
+                (not differences, f"differences {len(differences)} reported"),
+            ]
 
     failed = 0
     for good, text in checks:

@@ -80,11 +80,15 @@ equiv-revision2: equiv-revision2-inputs
 #                  file to match, so that the proof alone must refuse it
 # The faults sit in the line buffer because its registers drive the SRAM pins
 # directly, where a fault in a gate of the window was still unanswered after
-# four minutes. The unopened case may end with a difference or with no
-# answer, and its wall time is bounded by the job.
+# four minutes. Each proof must end with a difference at a point that its
+# fault can reach: a write data pin of a line memory for the faults, and a
+# port or baseline pin fed by the capture for the unopened gate. A difference
+# elsewhere, or no answer within the wall time, fails the case.
 REV2_FAULT_GATE   := u_line_buffer.u_clock_gate.u_cell
+REV2_FAULT_POINTS := $(call equiv_macro_pin,RM_IHPSG13_1P_512x64_c2_bm_bist,A_DIN[*])
 REV2_UNOPENED     := u_tile_statistics.u_store_capture_gate.u_cell
 REV2_UNOPENED_REG := u_tile_statistics.store_capture[*]
+REV2_UNOPENED_POINTS := $(REV2_FAULT_POINTS) apb_prdata[*] rec_data[*] event_drift irq
 REV2_BAD_WALL     := 600
 
 equiv-revision2-bad: equiv-revision2-inputs
@@ -99,18 +103,19 @@ equiv-revision2-bad: equiv-revision2-inputs
 	$(call revision2_rewrite,fault_swap,--narrowed $(REV2_NARROWED) --fault swap --fault-gate $(REV2_FAULT_GATE))
 	$(call revision2_run,fault_swap,$(REV2_BAD_WALL))
 	@for fault in high swap; do \
-	    $(call refused,python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/fault_$$fault/netlist_gates.rpt \
+	    python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/fault_$$fault/netlist_gates.rpt \
 	        --expected $(REV2_POINTS) --report $(REV2_EQUIV)/fault_$$fault/equiv.json \
-	        --status $$(cat $(REV2_EQUIV)/fault_$$fault/status),$(BAD_OUT)/equiv_revision2_$$fault.log) \
-	    && grep -q "^verdict NOT-EQUIVALENT" $(BAD_OUT)/equiv_revision2_$$fault.log || exit 1; done
+	        --status $$(cat $(REV2_EQUIV)/fault_$$fault/status) --fails-at '$(REV2_FAULT_POINTS)' \
+	        > $(BAD_OUT)/equiv_revision2_$$fault.log 2>&1; \
+	    status=$$?; cat $(BAD_OUT)/equiv_revision2_$$fault.log; [ $$status -eq 0 ] || exit 1; done
 	grep -vxF '$(REV2_UNOPENED)' $(REV2_NARROWED) > $(BAD_OUT)/equiv_revision2_narrowed.txt
 	$(call revision2_rewrite,unopened,--narrowed $(BAD_OUT)/equiv_revision2_narrowed.txt)
 	$(call revision2_run,unopened,$(REV2_BAD_WALL))
-	@$(call refused,python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/unopened/netlist_gates.rpt \
+	@python3 scripts/equiv_points.py --gates $(REV2_EQUIV)/unopened/netlist_gates.rpt \
 	    --expected $(BAD_OUT)/equiv_revision2_points.txt --report $(REV2_EQUIV)/unopened/equiv.json \
-	    --status $$(cat $(REV2_EQUIV)/unopened/status),$(BAD_OUT)/equiv_revision2_unopened.log)
-	@grep -q "^extra 0 points" $(BAD_OUT)/equiv_revision2_unopened.log \
-	    && grep -q "^status [12] of the proof  FAIL" $(BAD_OUT)/equiv_revision2_unopened.log
+	    --status $$(cat $(REV2_EQUIV)/unopened/status) $(foreach point,$(REV2_UNOPENED_POINTS),--fails-at '$(point)') \
+	    > $(BAD_OUT)/equiv_revision2_unopened.log 2>&1; \
+	    status=$$?; cat $(BAD_OUT)/equiv_revision2_unopened.log; exit $$status
 
 # A flip-flop on the inverted output of a gate, and a gate output that reaches
 # a multiplexer, have no load-enable form and must be refused.

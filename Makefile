@@ -540,7 +540,7 @@ signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test equiv-revision2 || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:
@@ -548,7 +548,8 @@ check-stage:
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
-CI_STEPS := early equiv check-stage check-floorplan check-utilization check-pins bad-cases scan-capture-bad
+CI_STEPS := early equiv equiv-revision2 check-stage check-floorplan check-utilization check-pins bad-cases \
+            scan-capture-bad
 
 ci:
 	-$(MAKE) final

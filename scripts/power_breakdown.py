@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--clock-mhz", type=float, default=127.5)
     parser.add_argument("--registers", type=int, default=40, help="register groups listed")
     parser.add_argument("--json")
+    parser.add_argument("--before", help="JSON of an earlier run, to compare by group and unit")
     args = parser.parse_args()
 
     netlist = parse_netlist(args.netlist)
@@ -244,6 +245,29 @@ def main():
                                  "change_fraction": row["change"] / n}
     if args.json:
         json.dump(out, open(args.json, "w"), indent=1)
+    if args.before:
+        compare(json.load(open(args.before)), out)
+
+
+def compare(before, after):
+    """Prints power by group and by unit of an earlier run beside this one."""
+    print(f"\nAgainst {before['total_mw']:.2f} mW before, {after['total_mw']:.2f} mW now")
+    print("\nBy group (before, now, change, mW)")
+    for group in sorted(set(before["groups"]) | set(after["groups"]),
+                        key=lambda g: -before["groups"].get(g, {"mw": 0})["mw"]):
+        old = before["groups"].get(group, {"mw": 0.0})["mw"]
+        new = after["groups"].get(group, {"mw": 0.0})["mw"]
+        print(f"  {group:58s} {old:8.2f} {new:8.2f} {new - old:+8.2f}")
+    print("\nFlip-flops by unit (before, now, change, mW)")
+    for unit in sorted(set(before["units"]) | set(after["units"])):
+        flops = lambda row: sum(mw for group, mw in row.items() if group.startswith("flip-flops"))
+        old = flops(before["units"].get(unit, {}))
+        new = flops(after["units"].get(unit, {}))
+        print(f"  {unit:22s} {old:8.2f} {new:8.2f} {new - old:+8.2f}")
+    print("\nClock-tree buffers (before, now, change, mW)")
+    old = sum(row["mw"] for row in before["branches"].values())
+    new = sum(row["mw"] for row in after["branches"].values())
+    print(f"  {'all branches':22s} {old:8.2f} {new:8.2f} {new - old:+8.2f}")
 
 
 if __name__ == "__main__":

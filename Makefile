@@ -62,7 +62,7 @@ synth: $(BUILD)/1_synth.v
 STAGE_COMMON := flow/setup.tcl flow/config.mk $(FUNC_SDC) $(PNR_HOOKS)
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl constraints/pins.csv $(STAGE_COMMON)
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call run_pnr,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 

@@ -238,6 +238,26 @@ set_io_pin_constraint -group -order -pin_names [lreverse $east_pins] -region rig
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0 -corner_avoidance 20
 
+# Every pin then goes where release 1.1 put it, so that the chip's routing to
+# the block stays as it was whatever the netlist pulls the pins to.
+set pin_table [open constraints/pins.csv]
+set pinned 0
+foreach line [split [read $pin_table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+        continue
+    }
+    lassign [split $line ,] name direction edge layer x y width
+    if {$edge in {north south}} {
+        set size [list $width 0.72]
+    } else {
+        set size [list 0.72 $width]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+    incr pinned
+}
+close $pin_table
+puts "floorplan: $pinned pins placed from constraints/pins.csv"
+
 # ------------------------------------------------------------------------------
 # Scan flip-flops
 # ------------------------------------------------------------------------------

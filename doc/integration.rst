@@ -542,7 +542,46 @@ the chip's routing. The chip's GDS merge, DRC and LVS take the new GDS and
 netlist, and the chip's timing takes the new models or the new SPEF. The
 drivers and any software that counts drift events must follow the new rule.
 
-12 Left to the chip and not checked
+12 Release 2.0
+==============
+
+Release 2.0 is a new base layout at revision 2's function. Software sees
+revision 2, and ID reads ``0x4644_02nn`` as in release 1.2. Its power on
+the workload falls from release 1.2's 223.7 mW to {P_TOTAL} mW, because 74
+clock gates stop register loads that the workload seldom needs
+(specification, section 11.7, and ``runs/power.rst``). The power by group is
+given in the following table, both from sign-off runs at the typical corner
+on the same workload.
+
+=============================================== ============ ============
+Group                                           Release 1.2  Release 2.0
+                                                (mW)         (mW)
+=============================================== ============ ============
+{GROUP_ROWS}
+Total                                           223.7        {P_TOTAL}
+=============================================== ============ ============
+
+The abstract was compared with release 1.1's (``scripts/lef_compare.py``).
+{LEF_SENTENCE} The floorplan places every pin from release 1.1's pin table
+(``constraints/pins.csv``), so the chip's routing to the block does not
+change. The antenna data of the pins follow the new routing inside.
+
+The timing models changed where the clock tree did. The clock insertion and
+the worst port timing of the slow model against release 1.1's are given in
+the following table (``scripts/liberty_compare.py``).
+
+{LIBERTY_TABLE}
+
+An integrator redoes the chip's timing with the new models or the new SPEF,
+since the insertion delays and port timing above moved, and balances the
+chip's clock tree against the new insertion delay (section 5). The chip's
+GDS merge, DRC and LVS take the new GDS and netlist, and the power grid
+analysis takes the new power figure. Pins, outline, keep-out, supply straps
+and the constraints of the three modes are unchanged, so the floorplan and
+the chip's routing stay as they are. The spare table is new, because the
+spare clusters were planned again on the new layout.
+
+13 Left to the chip and not checked
 ===================================
 
 The items that the block leaves to the chip, or that were not checked on the

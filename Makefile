@@ -540,7 +540,7 @@ signoff: views final
 	@failed=0; \
 	signoff run $(SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory layout-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test equiv-revision2 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test equiv equiv-revision2 || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
 check-stage:

@@ -487,6 +487,22 @@ changes are made. Each entry gives the run or check that shows its state.
        flip-flops draw no dynamic power. Release 1.1's layout is unchanged.
      - ``runs/clock_power.rst``
 
+   * - F3
+     - Release 1.2's sign-off verdicts came from a release run at
+       ``df28cf2``, and its last own checks were run again at ``2707d99``,
+       so the release commit had no run of its own.
+     - low
+     - Fixed for release 2.0. A clean checkout ran ``make signoff
+       SIGNOFF_ARGS=--record``, and a clean checkout of the release commit
+       then ran ``make signoff SIGNOFF_ARGS=--release``.
+     - README, section 2
+   * - F4
+     - The Liberty wrapper check and the flow's correlation with sign-off
+       were not run on revision 2.
+     - low
+     - Fixed for release 2.0. Both ran on its layout.
+     - ``runs/liberty_check.rst``, ``runs/correlation.rst``
+
 9 Release 2.0 review
 ====================
 

@@ -562,7 +562,7 @@ Total                                           223.7        {P_TOTAL}
 =============================================== ============ ============
 
 The abstract was compared with release 1.1's (``scripts/lef_compare.py``).
-{LEF_SENTENCE} The floorplan places every pin from release 1.1's pin table
+All 223 pins keep their layer, shape and place, and the outline is the same 4738.08 by 1185.66 um. The floorplan places every pin from release 1.1's pin table
 (``constraints/pins.csv``), so the chip's routing to the block does not
 change. The antenna data of the pins follow the new routing inside.
 
@@ -570,7 +570,26 @@ The timing models changed where the clock tree did. The clock insertion and
 the worst port timing of the slow model against release 1.1's are given in
 the following table (``scripts/liberty_compare.py``).
 
-{LIBERTY_TABLE}
+========================= =============== =============== ===========
+Arc (slow model)          Release 1.1     Release 2.0     Change of
+                          (ns, least to   (ns, least to   the most
+                          most)           most)           (ns)
+========================= =============== =============== ===========
+clk, late insertion       2.303 to 2.864  2.260 to 2.874  +0.010
+clk, early insertion      1.883 to 2.388  1.761 to 2.288  -0.101
+pclk, late insertion      0.944 to 1.441  1.226 to 1.772  +0.331
+pclk, early insertion     0.914 to 1.409  1.173 to 1.698  +0.289
+pix_sol hold              -0.217 to 0.974 -0.820 to 0.186 -0.788
+pix_sol setup             -0.467 to 0.712 0.393 to 1.367  +0.655
+apb_pwrite setup          -0.404 to 0.642 -0.835 to 0.199 -0.443
+scan_out clock to output  0.027 to 6.295  0.036 to 5.845  -0.450
+rec_data clock to output  0.033 to 5.661  0.033 to 5.331  -0.330
+========================= =============== =============== ===========
+
+Every one of the 42 arcs of the slow model changed by at most 0.79 ns, and
+none appeared or disappeared. The ``pclk`` tree grew by about 0.3 ns at the
+slow corner, because it now also drives the APB register gates. The fast
+model's insertion moved by -0.029 to +0.138 ns.
 
 An integrator redoes the chip's timing with the new models or the new SPEF,
 since the insertion delays and port timing above moved, and balances the

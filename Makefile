@@ -425,16 +425,20 @@ check-scan-enable-bad:
 	    --report $(BAD_OUT)/scan_enable.rpt,$(BAD_OUT)/scan_enable.log)
 	@grep -q "^miss: u_second/SCE is not timed from scan_en$$" $(BAD_OUT)/scan_enable.log
 
-# One clock gate has its scan enable tied low and one takes it through an AND
-# gate. Both must fail, and the gate behind a buffer must pass.
+# One clock gate has its scan enable tied low, one takes it through an AND
+# gate and one through a single inverter. These must fail, and the gates
+# behind a buffer and behind an inverter pair must pass.
 check-scan-enable-gate-bad:
 	@$(call refused,python3 scripts/scan_enable.py --netlist $(BAD)/scan_enable_gate_bad/bad.v \
 	    --top scan_enable_gate_bad --sdc $(BAD)/scan_enable_gate_bad/bad.sdc --slow-libs $(SLOW_LIB_FILES) \
 	    --fast-libs $(FAST_LIB_FILES) --report $(BAD_OUT)/scan_enable_gate.rpt,$(BAD_OUT)/scan_enable_gate.log)
-	@grep -q "^miss: u_tied_gate/SCE is driven from -, not from scan_en through buffers$$" $(BAD_OUT)/scan_enable_gate.log
-	@grep -q "^miss: u_logic_gate/SCE is driven from u_scan_and/X, not from scan_en through buffers$$" \
+	@grep -q "^miss: u_tied_gate/SCE is driven from -, not from scan_en through buffers" $(BAD_OUT)/scan_enable_gate.log
+	@grep -q "^miss: u_logic_gate/SCE is driven from u_scan_and/X, not from scan_en through buffers" \
+	    $(BAD_OUT)/scan_enable_gate.log
+	@grep -q "^miss: u_inverted_gate/SCE is driven from u_scan_invert/Y, not from scan_en through buffers" \
 	    $(BAD_OUT)/scan_enable_gate.log
 	@! grep -q "^miss: u_open_gate/SCE is driven" $(BAD_OUT)/scan_enable_gate.log
+	@! grep -q "^miss: u_paired_gate/SCE is driven" $(BAD_OUT)/scan_enable_gate.log
 
 check-utilization-bad:
 	@$(call refused,python3 scripts/utilization.py --floorplan-def $(BAD)/utilization_bad/bad.def \

@@ -101,11 +101,12 @@ for name in ("flip-flop", "clock gate"):
         misses.append(f"{len(untimed) - 10} more untimed {name} pins")
 
     # Shift must open every clock gate, so its SCE takes scan_en through
-    # buffers alone: a timed path through other logic is not enough.
+    # buffers and inverter pairs alone: a timed path through other logic is
+    # not enough.
     if name == "clock gate":
         closed = sorted(pin for pin in chosen if sources.get(pin) != "scan_en")
         for pin in closed[:10]:
-            misses.append(f"{pin} is driven from {sources.get(pin)}, not from scan_en through buffers")
+            misses.append(f"{pin} is driven from {sources.get(pin)}, not from scan_en through buffers and inverter pairs")
         if len(closed) > 10:
             misses.append(f"{len(closed) - 10} more clock gates not driven from scan_en")
     if setup < 0:

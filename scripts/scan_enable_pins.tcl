@@ -8,19 +8,31 @@ source [file join [file dirname [info script]] timer_session.tcl]
 # Scan-enable pins by kind
 # ------------------------------------------------------------------------------
 
-# The port or pin that drives a net through buffers alone, or "-" for a
-# constant or an open pin.
+# The port or pin that drives a net through buffers and an even number of
+# inverters, or "-" for a constant or an open pin. Repair splits the long
+# scan_en nets with inverter pairs as well as buffers. An odd count is
+# returned as its last inverter, which the check refuses.
 proc buffered_source {net} {
+    set inverters 0
+    set last ""
     while {[llength $net]} {
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {![llength $drivers]} {
             set port [get_ports -quiet [get_full_name $net]]
+            if {$inverters % 2} {
+                return $last
+            }
             return [expr {[llength $port] ? [get_full_name $port] : "-"}]
         }
         set driver [lindex $drivers 0]
         set cell [get_cells -of_objects $driver]
-        if {[llength $drivers] > 1 || ![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        if {[llength $drivers] > 1 || ![regexp {^sg13g2_(buf|dlygate|inv)_} $master]} {
             return [get_full_name $driver]
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr inverters
+            set last [get_full_name $driver]
         }
         set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }

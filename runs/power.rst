@@ -236,3 +236,83 @@ The SRAM clock pins stay on the ungated ``clk`` tree, with their lead of
 0.2 to 0.3 ns on their read captures. The read captures move behind a gate
 (P5), so that lead is set on the gated branch's arrival. The core skew
 limit of 0.6 ns holds across all branches, gated or not.
+
+6 Results
+=========
+
+Release 2.0's layout (run 25) draws 172.49 mW on the workload in its
+sign-off record run, 51.2 mW under release 1.2's 223.69 mW and 27.5 mW under
+the goal. The first layout with the RTL changes and the earlier clock tree
+(run 22, with the pins placed by the placer) drew 178.28 mW in a sign-off
+power run of its own. The figures below were split with
+``scripts/power_breakdown.py`` and its ``--before`` option against the
+release 1.2 split of section 2. The following table gives the power by
+group.
+
+=================================================== =========== =========== ========
+Group                                               Release 1.2 Release 2.0 Change
+                                                    (mW)        (mW)        (mW)
+=================================================== =========== =========== ========
+Flip-flops, no load enable, behind a clock gate           85.53       73.84   -11.68
+Clock-tree buffers                                        39.71       22.48   -17.23
+SRAM macros                                               38.32       38.32    +0.00
+Other logic                                               32.26       31.32    -0.94
+Flip-flops, load enable, clocked every cycle              20.35        1.78   -18.57
+Flip-flops, no load enable, clocked every cycle            4.85        3.92    -0.92
+Flip-flops, load enable, behind a clock gate               2.61        0.53    -2.08
+Clock gates                                                0.06        0.28    +0.22
+Total                                                    223.69      172.49   -51.20
+=================================================== =========== =========== ========
+
+The flip-flops' power by unit follows.
+
+===================== =========== =========== ========
+Unit                  Release 1.2 Release 2.0 Change
+                      (mW)        (mW)        (mW)
+===================== =========== =========== ========
+u_tile_statistics           16.44        1.61   -14.83
+u_edge[0..1]                31.59       19.35   -12.24
+u_apb_registers              4.26        0.49    -3.78
+u_tile_accumulator           6.96        5.31    -1.66
+u_line_buffer                3.05        2.20    -0.86
+u_band[0..2]                32.69       32.96    +0.27
+u_gradient                  10.18       10.08    -0.10
+u_window                     6.67        6.61    -0.05
+u_pixel_input                1.47        1.45    -0.02
+===================== =========== =========== ========
+
+Each fix's measured saving is given beside its estimate in the following
+table. The flip-flops' share is that of the unit. The tree's share cannot be
+split by fix, because the tree was rebuilt as a whole: the 17.23 mW that it
+lost are the sum of the tree shares of P1 to P5 (estimated at 16.4 mW) and
+of P6.
+
+===== =============================== ========== ========== ========================
+Fix   Where                           Estimate   Measured   Note
+                                      (mW)       (mW)
+===== =============================== ========== ========== ========================
+P1    u_tile_statistics                     22.7       14.8 flip-flops only
+P2    u_apb_registers                        5.8        3.8 flip-flops only
+P3    u_tile_accumulator                     3.6        1.7 flip-flops only
+P4    u_edge[0..1]                          21.7       12.2 flip-flops only
+P5    u_line_buffer                          2.2        0.9 flip-flops only
+P6    clock tree                            ~4          7.6 tree stage, revision 2
+P1-6  clock-tree buffers, all               ~20.4      17.2
+===== =============================== ========== ========== ========================
+
+P4 saved less than planned, because 1,776 flip-flops were narrowed instead
+of the 2,350 of the plan: the rise profiles load at stage 5 with the tag
+itself, and the result stage is read at the port whatever the tag says, so
+both stay on the advance clock (specification, section 11.7). P1 and P2 give
+almost all of their flip-flops' power, since their enables are seldom high
+in the workload. P6 was judged at the clock-tree stage with the flow's own
+power report (``make power STAGE=5_cts``) on revision 2's netlist, where it
+took the tree from 40.8 to 33.2 mW and the total from 223.4 to 214.9 mW; a
+sign-off power run on that layout gave 215.88 mW (``runs/clock_tree_power.rst``).
+The RTL fixes were judged on the sign-off power of run 22's routed layout,
+not at its clock-tree stage.
+
+The clock gates add 0.22 mW of their own. The other logic fell by 0.94 mW,
+since the load multiplexers went away with the enables. Glitches are not
+counted by sign-off, and the new gates' enables are a few gates deep, so
+their glitch power, which this figure leaves out, is small.

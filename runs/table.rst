@@ -80,6 +80,10 @@ R2         change     +0.488     0.000    +0.106    0        0     3 619 850   r
 R2         record     +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 R2         release    +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
 R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   rev2.rst
+25         placement  -0.661    -3.554    -0.468    0.099    n/a   3 432 929   power.rst
+25         clock tree +0.413     0.000    +0.100    n/a      n/a   3 476 034   power.rst
+25         gl. route  +0.119     0.000    +0.062    0        n/a   3 563 118   power.rst
+25         final      +0.444     0.000    +0.091    0        0     3 577 794   power.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,

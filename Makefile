@@ -552,8 +552,9 @@ check-stage:
 
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
-CI_STEPS := early equiv equiv-revision2 check-stage check-floorplan check-utilization check-pins bad-cases \
-            scan-capture-bad
+# The floorplan utilization is listed as open (signoff/pending), so it is
+# judged with the layout checks of make signoff and not here.
+CI_STEPS := early equiv equiv-revision2 check-stage check-floorplan check-pins bad-cases scan-capture-bad
 
 ci:
 	-$(MAKE) final

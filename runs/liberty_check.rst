@@ -13,38 +13,38 @@ of every port or bus is given in the following table.
 =========== ====== ===== ========== ============= =============== ======
 Port        Corner Check Model (ns) Sign-off (ns) Difference (ps) Result
 =========== ====== ===== ========== ============= =============== ======
-pix_sof     slow   setup +2.128     +2.138        -10             pass
-pix_sof     fast   hold  +0.451     +0.458        -7              pass
-pix_sol     slow   setup +2.047     +2.057        -10             pass
-pix_sol     fast   hold  +0.479     +0.486        -7              pass
-pix_valid   slow   setup +2.233     +2.243        -10             pass
-pix_valid   fast   hold  +0.440     +0.448        -7              pass
-pix_data    slow   setup +2.679     +2.688        -10             pass
-pix_data    fast   hold  +0.162     +0.170        -7              pass
-rec_ready   slow   setup +1.052     +1.064        -12             pass
-rec_ready   fast   hold  +0.135     +0.142        -7              pass
-rec_valid   slow   setup +2.710     +2.702        +9              pass
-rec_valid   fast   hold  +0.411     +0.404        +7              pass
-rec_data    slow   setup +2.176     +2.167        +9              pass
-rec_data    fast   hold  +0.298     +0.291        +7              pass
-apb_penable slow   setup +9.582     +9.585        -3              pass
-apb_penable fast   hold  +0.120     +0.121        -1              pass
-apb_pready  slow   setup +8.612     +8.610        +2              pass
-apb_pready  fast   hold  +0.219     +0.218        +0              pass
-apb_psel    slow   setup +9.554     +9.557        -3              pass
-apb_psel    fast   hold  +0.127     +0.128        -1              pass
-apb_pslverr slow   setup +8.055     +8.053        +2              pass
-apb_pslverr fast   hold  +0.382     +0.382        +0              pass
-apb_pwrite  slow   setup +9.267     +9.270        -3              pass
-apb_pwrite  fast   hold  +0.211     +0.212        -1              pass
-apb_paddr   slow   setup +9.078     +9.081        -3              pass
-apb_paddr   fast   hold  +0.123     +0.124        -1              pass
-apb_prdata  slow   setup +7.771     +7.769        +2              pass
-apb_prdata  fast   hold  +0.330     +0.330        +0              pass
-apb_pwdata  slow   setup +9.190     +9.192        -2              pass
-apb_pwdata  fast   hold  +0.123     +0.124        -1              pass
-irq         slow   setup +8.023     +8.021        +3              pass
-irq         fast   hold  +0.390     +0.390        +0              pass
+pix_sof     slow   setup +1.690     +1.733        -43             FAIL
+pix_sof     fast   hold  +0.700     +0.688        +12             pass
+pix_sol     slow   setup +1.367     +1.411        -43             FAIL
+pix_sol     fast   hold  +0.758     +0.746        +12             pass
+pix_valid   slow   setup +2.682     +2.726        -44             FAIL
+pix_valid   fast   hold  +0.416     +0.403        +13             pass
+pix_data    slow   setup +3.118     +3.161        -43             FAIL
+pix_data    fast   hold  +0.171     +0.159        +12             pass
+rec_ready   slow   setup +0.772     +0.817        -45             FAIL
+rec_ready   fast   hold  +0.274     +0.261        +13             pass
+rec_valid   slow   setup +2.904     +2.864        +41             FAIL
+rec_valid   fast   hold  +0.333     +0.346        -13             pass
+rec_data    slow   setup +2.488     +2.446        +41             FAIL
+rec_data    fast   hold  +0.266     +0.279        -13             pass
+apb_penable slow   setup +9.427     +9.447        -20             pass
+apb_penable fast   hold  +0.141     +0.145        -4              pass
+apb_pready  slow   setup +8.734     +8.715        +19             pass
+apb_pready  fast   hold  +0.190     +0.186        +4              pass
+apb_psel    slow   setup +9.451     +9.470        -20             pass
+apb_psel    fast   hold  +0.136     +0.140        -4              pass
+apb_pslverr slow   setup +8.177     +8.158        +19             pass
+apb_pslverr fast   hold  +0.345     +0.341        +3              pass
+apb_pwrite  slow   setup +9.393     +9.412        -19             pass
+apb_pwrite  fast   hold  +0.148     +0.152        -4              pass
+apb_paddr   slow   setup +9.122     +9.141        -19             pass
+apb_paddr   fast   hold  +0.118     +0.123        -4              pass
+apb_prdata  slow   setup +7.940     +7.922        +18             pass
+apb_prdata  fast   hold  +0.196     +0.193        +4              pass
+apb_pwdata  slow   setup +9.045     +9.065        -19             pass
+apb_pwdata  fast   hold  +0.119     +0.123        -4              pass
+irq         slow   setup +8.183     +8.164        +19             pass
+irq         fast   hold  +0.345     +0.341        +4              pass
 =========== ====== ===== ========== ============= =============== ======
 
 Sign-off counts the port budgets from the register nearest the mean clock
@@ -55,10 +55,10 @@ scales its reference. The two insertions are compared in the following table.
 ===== ====== ==================== =======================
 Clock Corner Model insertion (ns) Sign-off reference (ns)
 ===== ====== ==================== =======================
-clk   slow   2.212                2.198
-pclk  slow   1.009                1.003
-clk   fast   0.960                0.964
-pclk  fast   0.445                0.444
+clk   slow   2.188                2.142
+pclk  slow   1.304                1.283
+clk   fast   0.964                0.947
+pclk  fast   0.563                0.566
 ===== ====== ==================== =======================
 
 The following commands of the block's constraints were left out of the

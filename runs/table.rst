@@ -84,6 +84,7 @@ R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   r
 25         clock tree +0.413     0.000    +0.100    n/a      n/a   3 476 034   power.rst
 25         gl. route  +0.119     0.000    +0.062    0        n/a   3 563 118   power.rst
 25         final      +0.444     0.000    +0.091    0        0     3 577 794   power.rst
+25         record     +0.445     0.000    +0.090    n/a      0     3 577 794   power.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -115,6 +116,17 @@ committed at ``8d43385``. Its release row is the ``--release`` run of
 ``signoff/fescue_dfm_rev2_deck.toml`` on the main build at ``2707d99``. The
 hold figure of these rows is the capture mode's (the
 functional mode's is +0.107 ns).
+
+Run 22 was release 2.0's first layout, with the clock gates of the RTL, the
+earlier clock tree and pins placed by the placer; its own sign-off power
+run gave 178.28 mW (``runs/power.rst``). Runs 23 and 24 were flow trials on
+revision 2's netlist before the RTL changes: the clock tree's leaf slew and
+cluster span (``runs/clock_tree_power.rst``) and the spare clusters planned
+after the tree's repair (``runs/spares_route.rst``). Run 25 is release 2.0's
+layout with the RTL changes, the new tree settings, the routed lead step,
+the spares at the route stage and the pins of release 1.1, built from a
+clean checkout at ``577d807``; its record row is the ``--record`` run of
+``make signoff`` from a clean checkout at ``6718f34``, on the same build.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -590,8 +590,10 @@ In shift mode the functional ports keep their functional budgets.
 The outline is a 4:1 rectangle. Utilization is (standard-cell area + macro
 area) / core area, 62% on the frozen netlist, with every flip-flop counted as
 its scan flip-flop. The RTL was frozen at ``BAND_COUNT`` = 3, and the outline
-derived from the frozen netlist is fixed from then on. The derivation is
-given in the following table.
+derived from the frozen netlist is fixed from then on. Release 2.0 keeps
+the outline and pins while its netlist lost the load multiplexers, so its
+floorplan utilization is 60.6%. The derivation is given in the following
+table.
 
 =========================================== ======================
 Quantity                                    Value
@@ -718,6 +720,15 @@ several SRAMs. One address path whose stages ran at 0.7 to 1.3 ns of slew
 read +0.77 ns of setup in the flow and +0.01 ns in sign-off (run 16), so
 repair keeps every slew under 0.75 ns from global routing on, after the
 clock tree, so that the leads stay as set.
+
+In release 2.0 the read captures sit behind clock gates of their own, and
+the leads moved by up to 0.2 ns between the tree stage and the routed
+layout. The tree stage therefore also tries chains of three and four
+buffers, and the routed repair stage measures each lead again on sign-off's
+extraction and brings a lead outside 0.21 to 0.29 ns back by resizing its
+last lead buffer, adding or removing one, or moving its tap one tree level
+up, with the chain's nets routed again and a change that moves the lead
+away taken back.
 
 10.4 Timing corners
 -------------------

@@ -168,13 +168,19 @@ furthest from the mean. Shift mode has the same arrivals.
 Clock Corner                 Mean (ns) Earliest     Latest       Port register  Run
                                        (ns)         (ns)         from mean (ns)
 ===== ====================== ========= ============ ============ ============== ========
-clk   slow, 1.08 V, 125 C    2.198     2.203        2.575        0.163          run 21
-clk   typical, 1.20 V, 25 C  1.412     not measured not measured 0.100          run 21
-clk   fast, 1.32 V, -40 C    0.964     0.959        1.105        0.053          run 21
-pclk  slow, 1.08 V, 125 C    1.003     not measured not measured 0.015          run 21
-pclk  typical, 1.20 V, 25 C  0.648     not measured not measured 0.011          run 21
-pclk  fast, 1.32 V, -40 C    0.444     not measured not measured 0.009          run 21
+clk   slow, 1.08 V, 125 C    2.142     2.127        2.598        not measured   run 25
+clk   typical, 1.20 V, 25 C  1.382     not measured not measured not measured   run 25
+clk   fast, 1.32 V, -40 C    0.947     0.921        1.137        not measured   run 25
+pclk  slow, 1.08 V, 125 C    1.283     not measured not measured not measured   run 25
+pclk  typical, 1.20 V, 25 C  0.831     not measured not measured not measured   run 25
+pclk  fast, 1.32 V, -40 C    0.566     not measured not measured not measured   run 25
 ===== ====================== ========= ============ ============ ============== ========
+
+The latest ``clk`` arrival at the slow corner lies 0.46 ns after the mean,
+because the gated branches end between 2.13 and 2.60 ns, and the core skew
+of the project's check is 0.674 ns there (README, section 1). Sign-off's
+port skew, the spread of the registers at the ports about the mean, is
+0.333 ns.
 
 Each SRAM clock pin leads the mean arrival of its read capture registers by
 0.2 to 0.3 ns (specification, section 10.3). This lies inside the block and
@@ -297,17 +303,16 @@ cell delays, so glitch power is left out.
 =================================== ============ ========================== ==========================
 Figure                              Value        Conditions                 Run
 =================================== ============ ========================== ==========================
-Total power                         223.7 mW     typical, workload          run 21, sign-off
-Internal power                      174.7 mW     typical, workload          run 21, sign-off
-Switching power                     49.0 mW      typical, workload          run 21, sign-off
-Leakage power                       0.03 mW      typical, workload          run 21, sign-off
-Clock network                       39.8 mW      typical, workload          run 21, sign-off
-Sequential cells                    113.3 mW     typical, workload          run 21, sign-off
-Combinational cells                 32.2 mW      typical, workload          run 21, sign-off
-SRAM macros                         38.3 mW      typical, workload          run 21, sign-off
-Workload length                     1.173 ms     typical, workload          run 21, sign-off
-Workload energy                     262.4 uJ     typical, workload          run 21, sign-off
-Total power                         589 mW       slow, default activity     run 21, flow grid analysis
+Total power                         172.5 mW     typical, workload          run 25, sign-off
+Internal power                      131.7 mW     typical, workload          run 25, sign-off
+Switching power                     40.8 mW      typical, workload          run 25, sign-off
+Leakage power                       0.03 mW      typical, workload          run 25, sign-off
+Clock network                       22.9 mW      typical, workload          run 25, sign-off
+Sequential cells                    80.1 mW      typical, workload          run 25, sign-off
+Combinational cells                 31.2 mW      typical, workload          run 25, sign-off
+SRAM macros                         38.3 mW      typical, workload          run 25, sign-off
+Workload length                     1.173 ms     typical, workload          run 25, sign-off
+Workload energy                     202.3 uJ     typical, workload          run 25, sign-off
 =================================== ============ ========================== ==========================
 
 The static drop and the current density are given in the following table.
@@ -320,12 +325,11 @@ density against the limits of the kit's LEF.
 =========================================== ===================== ==========================
 Figure                                      Value                 Run
 =========================================== ===================== ==========================
-Static drop on VDD, typical, workload       0.037% (0.447 mV)     run 21, sign-off
-Static drop on VSS, typical, workload       0.041% (0.492 mV)     run 21, sign-off
-Static drop on VDD, slow, default activity  1.97% (21.3 mV)       run 21, flow
-Static drop on VSS, slow, default activity  1.78% (19.2 mV)       run 21, flow
-Worst current density, Metal5               48.2% of limit        run 21, flow
-Worst current density, Via1                 29.1% of limit        run 21, flow
+Static drop, typical, workload              0.046% (0.552 mV)     run 25, sign-off
+Static drop on VDD, slow, default activity  1.15% (12.4 mV)       run 25, flow
+Static drop on VSS, slow, default activity  1.00% (10.8 mV)       run 25, flow
+Worst current density, Metal5               35.8% of limit        run 25, flow
+Worst current density, Via1 to Via4         21.9% of limit        run 25, flow
 =========================================== ===================== ==========================
 
 Both analyses assume a supply on each strap along its whole length. The
@@ -348,22 +352,22 @@ the following table.
 ===== ===== ========== ========== ========
 Chain Clock Flip-flops Flush test Run
 ===== ===== ========== ========== ========
-0     clk   1083       pass       run 21
-1     clk   1082       pass       run 21
-2     clk   1082       pass       run 21
-3     clk   1083       pass       run 21
-4     clk   1082       pass       run 21
-5     clk   1082       pass       run 21
-6     clk   1083       pass       run 21
-7     clk   1082       pass       run 21
-8     clk   1082       pass       run 21
-9     clk   1083       pass       run 21
-10    clk   1082       pass       run 21
-11    clk   1082       pass       run 21
-12    clk   1083       pass       run 21
-13    clk   1082       pass       run 21
-14    clk   1082       pass       run 21
-15    pclk  733        pass       run 21
+0     clk   1084       pass       run 25
+1     clk   1083       pass       run 25
+2     clk   1083       pass       run 25
+3     clk   1083       pass       run 25
+4     clk   1083       pass       run 25
+5     clk   1083       pass       run 25
+6     clk   1083       pass       run 25
+7     clk   1083       pass       run 25
+8     clk   1083       pass       run 25
+9     clk   1083       pass       run 25
+10    clk   1083       pass       run 25
+11    clk   1083       pass       run 25
+12    clk   1083       pass       run 25
+13    clk   1083       pass       run 25
+14    clk   1083       pass       run 25
+15    pclk  748        pass       run 25
 ===== ===== ========== ========== ========
 
 ``test_mode`` bypasses both reset synchronizers and holds all SRAM enables
@@ -376,7 +380,7 @@ The tester drives the pins in the following order:
 1. With both clocks running, hold ``rst_n`` and ``presetn`` high, because in
    test mode they reach the flip-flops directly.
 2. Assert ``test_mode``, then ``scan_en``, and shift on both clocks for at
-   least 1,083 cycles, the length of the longest chain.
+   least 1,084 cycles, the length of the longest chain.
 3. Drop ``scan_en`` between 0.0 and 8.0 ns after the last shift edge.
 4. One period (40 ns) after the last shift edge, give one capture pulse on
    the clock of the domain under test. The other clock stays low for the
@@ -397,28 +401,28 @@ domains (synchronizer first stages, held configuration and baseline data)
 missing hold by up to 0.97 ns at the fast corner. Any skew between the two clocks at the pins during test comes off
 the setup slack of these paths, which is above 22 ns.
 
-The capture mode's timing on run 21's layout is given in the following
+The capture mode's timing on run 25's layout is given in the following
 table.
 
 ==================================== ============= ============= ========
 Item                                 Slow corner   Fast corner   Run
 ==================================== ============= ============= ========
-Setup slack                          +22.31 ns     +28.14 ns     run 21
-Hold slack                           +0.250 ns     +0.056 ns     run 21
-Recovery slack (resets from pins)    +24.25 ns     +28.75 ns     run 21
-Removal slack (resets from pins)     +0.327 ns     +0.095 ns     run 21
-``scan_en`` to 16,977 scan-enable    +22.33 ns     +0.055 ns     run 21
-pins, setup and hold
+Setup slack                          +9.31 ns      +23.73 ns     run 25
+Hold slack                           +0.312 ns     +0.090 ns     run 25
+``scan_en`` to 16,994 flip-flops'    +10.42 ns     +0.114 ns     run 25
+scan-enable pins, setup and hold
+``scan_en`` to 83 clock gates'       +9.32 ns      +1.638 ns     run 25
+test enables, setup and hold
 ==================================== ============= ============= ========
 
 The gate-level capture test of the final netlist loads a pattern into all
 16 chains, gives one capture pulse with ``scan_en`` low, unloads the chains
 and compares every flip-flop with the synthesized netlist, whose registers
 are set to the same values by name and clocked once. The SRAM read data are
-set to the same random words in both simulations. On run 21's netlist it
-compared all 16,968 flip-flops after each of ten captures, four random
+set to the same random words in both simulations. On run 25's netlist it
+compared all 16,994 flip-flops after each of ten captures, four random
 patterns and the all-ones pattern on each clock, with no mismatch. The
-126 unused spare flip-flops are on no chain and are left out.
+122 unused spare flip-flops are on no chain and are left out.
 
 The baseline store keeps its contents through a scan test, because its
 enable stays low while ``test_mode`` is high.
@@ -426,21 +430,18 @@ enable stays low while ``test_mode`` is high.
 10 Spare cells and metal-only changes
 =====================================
 
-The layout carries 126 clusters of spare cells, 1,260 spares and 378 tie
-cells, so that a later functional change can be made in the metal layers
-alone (specification, section 10.5). Every logic cell but one has a spare of
-each kind within 200 um. The repair buffer ``rebuffer1459`` in the line-buffer
-zone lies 200.8 to 205.0 um from the nearest inverter, NAND2, NOR2, AOI21
-and OAI21 (``make check-spares``, run 21). The clusters per zone are given in
-the following table.
+Release 2.0's layout carries 122 clusters of spare cells, 1,220 spares and
+366 tie cells, so that a later functional change can be made in the metal
+layers alone (specification, section 10.5). Every logic cell has a spare of each kind within 182.2 um (the flip-flop; the other kinds within 167.6 to 178.4 um, ``make check-spares``, run 25), because the clusters are planned after the tree's repair. The clusters per
+zone are given in the following table.
 
-========== ============== ========== ========== ============
-Zone       x (um)         Clusters   Spares     Logic cells
-========== ============== ========== ========== ============
-Tile       0 to 850       20         200        24,449
-Consumers  850 to 2730    61         610        82,828
-Line       2730 to 4738   45         450        19,553
-========== ============== ========== ========== ============
+========== ============== ========== ==========
+Zone       x (um)         Clusters   Spares
+========== ============== ========== ==========
+Tile       0 to 850       22         220
+Consumers  850 to 2730    65         650
+Line       2730 to 4738   35         350
+========== ============== ========== ==========
 
 The hand-off view ``fescue_dfm_spares.csv`` lists every spare and tie with its
 cell, the origin of its placement (x and y in um) and its zone. It is written
@@ -547,7 +548,7 @@ drivers and any software that counts drift events must follow the new rule.
 
 Release 2.0 is a new base layout at revision 2's function. Software sees
 revision 2, and ID reads ``0x4644_02nn`` as in release 1.2. Its power on
-the workload falls from release 1.2's 223.7 mW to {P_TOTAL} mW, because 74
+the workload falls from release 1.2's 223.7 mW to 172.5 mW, because 74
 clock gates stop register loads that the workload seldom needs
 (specification, section 11.7, and ``runs/power.rst``). The power by group is
 given in the following table, both from sign-off runs at the typical corner
@@ -557,8 +558,15 @@ on the same workload.
 Group                                           Release 1.2  Release 2.0
                                                 (mW)         (mW)
 =============================================== ============ ============
-{GROUP_ROWS}
-Total                                           223.7        {P_TOTAL}
+Flip-flops, no load enable, behind a clock gate  85.5         73.8
+Clock-tree buffers                               39.7         22.5
+SRAM macros                                      38.3         38.3
+Other logic                                      32.3         31.3
+Flip-flops, load enable, clocked every cycle     20.4         1.8
+Flip-flops, no load enable, clocked every cycle  4.9          3.9
+Flip-flops, load enable, behind a clock gate     2.6          0.5
+Clock gates                                      0.06         0.28
+Total                                            223.7        172.5
 =============================================== ============ ============
 
 The abstract was compared with release 1.1's (``scripts/lef_compare.py``).
@@ -599,6 +607,15 @@ analysis takes the new power figure. Pins, outline, keep-out, supply straps
 and the constraints of the three modes are unchanged, so the floorplan and
 the chip's routing stay as they are. The spare table is new, because the
 spare clusters were planned again on the new layout.
+
+Release 2.0's release run passed 30 of the sign-off command's checks and
+failed its RTL check alone, which cannot read the arrays that the gated
+registers write and stands as a listed tool item; the project's two-step
+proof stands in for it (README, sections 1.1 and 2). Four of the project's
+own layout items are listed as open: the core skew of 0.674 ns, one SRAM
+clock lead of 0.194 ns, the floorplan utilization of 60.6% and seven port
+groups of the Liberty check, which lie 41 to 45 ps from sign-off
+(section 5 gives the insertion delays that the chip balances against).
 
 13 Left to the chip and not checked
 ===================================

@@ -85,6 +85,7 @@ R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   r
 25         gl. route  +0.119     0.000    +0.062    0        n/a   3 563 118   power.rst
 25         final      +0.444     0.000    +0.091    0        0     3 577 794   power.rst
 25         record     +0.445     0.000    +0.090    n/a      0     3 577 794   power.rst
+25         release    +0.445     0.000    +0.090    n/a      0     3 577 794   power.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -126,7 +127,8 @@ after the tree's repair (``runs/spares_route.rst``). Run 25 is release 2.0's
 layout with the RTL changes, the new tree settings, the routed lead step,
 the spares at the route stage and the pins of release 1.1, built from a
 clean checkout at ``577d807``; its record row is the ``--record`` run of
-``make signoff`` from a clean checkout at ``6718f34``, on the same build.
+``make signoff`` from a clean checkout at ``6718f34``, and its release row the
+``--release`` run from a clean checkout of ``770dbe4``, both on that build.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

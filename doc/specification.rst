@@ -306,10 +306,10 @@ counter ``run`` (0 to 15, cleared by a core reset):
 
   run' = min(run + 1, 15)   if BLUR_TILES > 0 and z >= BLUR_TILES
        = 0                  otherwise
-  blur event when run' != run and run' = BLUR_FRAMES
+  blur event when BLUR_FRAMES > 0, run' != run and run' = BLUR_FRAMES
 
-A blur event sets status bit BLUR. BLUR_FRAMES = 0 never raises one. An
-abandoned frame leaves ``run`` unchanged.
+A blur event sets status bit BLUR. An abandoned frame leaves ``run``
+unchanged.
 
 5.4 Records
 -----------
@@ -482,12 +482,12 @@ between frames.
 
 The clocks are given in the following table.
 
-===== ============ ======================== ===================
-Clock Function     Period                   Shift mode
-===== ============ ======================== ===================
-clk   core         7.843 ns (127.5 MHz)     40 ns
-pclk  APB          20 ns (50 MHz), async    40 ns
-===== ============ ======================== ===================
+===== ============ ======================================= ==========
+Clock Function     Period                                  Shift mode
+===== ============ ======================================= ==========
+clk   core         7.843 ns (127.5 MHz)                    40 ns
+pclk  APB          20 ns (50 MHz) or longer, asynchronous  40 ns
+===== ============ ======================================= ==========
 
 8.2 Resets
 ----------
@@ -524,10 +524,10 @@ every core reset. The baseline store is not cleared.
 
 An APB reset alone returns the APB registers to their defaults and drops
 ``irq``. The core keeps its configuration. ``apb_pready`` stays low while the
-APB side is in reset. An access whose setup phase falls in the first two
-``pclk`` cycles after ``presetn`` rises is started from its access phase once
-the release has passed the synchronizer, and ends with two or three wait
-states. Every other access has exactly one.
+APB side is in reset. An access whose setup phase ends at the first or
+second rising edge of ``pclk`` after ``presetn`` rises is started from its
+access phase once the release has passed the synchronizer, and ends with two
+or three wait states. Every other access has exactly one.
 
 8.3 Crossings
 -------------

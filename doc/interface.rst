@@ -61,9 +61,9 @@ A record is transferred at every rising edge of ``clk`` at which both
 in any cycle, and ``rec_valid`` never depends on it in the same cycle.
 ``rec_valid`` is low during a core reset and until a report is ready.
 
-When the record FIFO (32 records) and the output stage cannot take a whole
-report of three records, the report is dropped and OVERFLOW is set. Reports
-that were accepted are never reordered or torn.
+When fewer than three of the record FIFO's 32 places are free at a report's
+first record (the output stage not counted), the report is dropped and
+OVERFLOW is set. Reports that were accepted are never reordered or torn.
 
 4 APB transfers
 ===============
@@ -73,7 +73,11 @@ reset (specification, section 8.2). ``apb_pready`` is low in the
 first cycle of the access phase and high in the second, with ``apb_prdata``
 and ``apb_pslverr`` valid. Reads have no side effects. An access to an
 address that is not in the register map reads zero and ends with
-``apb_pslverr``. While the APB side is in reset ``apb_pready`` stays low.
+``apb_pslverr``. While the APB side is in reset ``apb_pready`` stays low. A
+transfer held across an APB reset is answered after the release like an
+access whose setup phase ends at the first or second rising edge of ``pclk``
+after ``presetn`` rises. A write to COMMIT or BASE_CMD starts its handshake
+one ``pclk`` cycle before its transfer ends.
 
 5 Registers
 ===========
@@ -98,8 +102,8 @@ Offset Name            Access Content
 0x018  DRIFT           RW, S  2:0 GAIN_SHIFT
 0x01C  DRIFT_LIMIT     RW, S  14:0 SHARP_LIMIT, 30:16 WIDTH_LIMIT
 0x020  BLUR            RW, S  8:0 BLUR_TILES, 19:16 BLUR_FRAMES
-0x024  WEIGHT_A        RW, S  bytes 0 to 3: WEIGHT_0 to WEIGHT_3
-0x028  WEIGHT_B        RW, S  7:0 WEIGHT_4
+0x024  WEIGHT_A        RW, S  bytes 0 to 3: WEIGHT_0 to WEIGHT_3, unsigned
+0x028  WEIGHT_B        RW, S  7:0 WEIGHT_4, unsigned
 0x040  BAND_0_A        RW, S  9:0 k0, 25:16 k1 of band 0
 0x044  BAND_0_B        RW, S  9:0 k2, 25:16 k3 of band 0
 0x048  BAND_1_A ..     RW, S  bands 1 to 4 follow at 8-byte steps, to 0x064
@@ -112,11 +116,12 @@ Offset Name            Access Content
 ====== =============== ====== ==============================================
 
 Registers marked S are staging registers, copied to the core by a commit.
-Fields not listed read as zero and ignore writes. The band registers of bands
-at or above BAND_COUNT read as zero and ignore writes. They raise
-``apb_pslverr`` only under the rule for staging writes while COMMIT_BUSY. A
-write to COMMIT with bit 0 clear, or to BASE_CMD with bits 1:0 clear, does
-nothing and ends without an error.
+Fields not listed read as zero and ignore writes. A write to an RO register
+is ignored and ends without an error. The band registers of bands at or above
+BAND_COUNT read as zero and ignore writes. They raise ``apb_pslverr`` only
+under the rule for staging writes while COMMIT_BUSY. WEIGHT_0 to WEIGHT_4 are
+read and written at every BAND_COUNT. A write to COMMIT with bit 0 clear, or
+to BASE_CMD with bits 1:0 clear, does nothing and ends without an error.
 
 The reset values are given in the following table. The core's own copy
 returns to the same values on a core reset.
@@ -136,6 +141,7 @@ WEIGHT_0 .. 4      0
 k0 .. k3           0
 IRQ_ENABLE         0
 BASE_INDEX, WDATA  0
+BASE_RDATA_LO, HI  0
 ================== =========
 
 5.2 STATUS
@@ -168,35 +174,52 @@ Bit  Name         Type Set by
 The cases in which two requests meet on one address or resource, and their
 outcome, are given in the following table.
 
-====================================== =====================================================
-Case                                   Outcome
-====================================== =====================================================
-staging write while COMMIT_BUSY        ``apb_pslverr``, register unchanged
-COMMIT write while COMMIT_BUSY         ``apb_pslverr``, no second commit
-COMMIT or BASE_CMD while CORE_RESET    ``apb_pslverr``, nothing started
-FRAME_SIZE write out of range          ``apb_pslverr``, register unchanged
-BASE_CMD write while BASE_BUSY         ``apb_pslverr``, no second access
-BASE_INDEX or BASE_WDATA write while   accepted. The access in flight uses the payload
-BASE_BUSY                              copied at its BASE_CMD write
-baseline write against the drift       drift filter first. The APB access waits until the
-read-modify-write of one tile          update is written. Which of the two comes first
-                                       for one word is free (specification, 7.2)
-event set against W1C clear            bit stays set
-record FIFO full at a report           whole report dropped, OVERFLOW set
-tile-sum slot                          a slot is reloaded or zeroed in the first measured
-                                       line of its tile row and spilled when the line
-                                       leaves the tile. Reload and spill of neighbouring
-                                       tiles never share a word
-line-buffer word                       the oldest line's word is read in the read slot
-                                       before the new line's word is written in the
-                                       write slot of the same word
-commit arriving during a frame         copied at once, applied at the next accepted start
-                                       of frame
-presetn during a commit or baseline    the payload is not cleared. A request already seen
-handshake                              by the core completes with the held payload.
-                                       COMMIT_BUSY and BASE_BUSY stay set after the reset
-                                       until the core's acknowledge has dropped
-====================================== =====================================================
++----------------------------------------+-------------------------------------------------------+
+| Case                                   | Outcome                                               |
++========================================+=======================================================+
+| staging write while COMMIT_BUSY        | ``apb_pslverr``, register unchanged                   |
++----------------------------------------+-------------------------------------------------------+
+| COMMIT write with bit 0 set while      | ``apb_pslverr``, no second commit                     |
+| COMMIT_BUSY                            |                                                       |
++----------------------------------------+-------------------------------------------------------+
+| COMMIT or BASE_CMD while CORE_RESET    | ``apb_pslverr``, nothing started                      |
++----------------------------------------+-------------------------------------------------------+
+| FRAME_SIZE write out of range          | ``apb_pslverr``, register unchanged                   |
++----------------------------------------+-------------------------------------------------------+
+| BASE_CMD write with bit 0 or 1 set     | ``apb_pslverr``, no second access                     |
+| while BASE_BUSY                        |                                                       |
++----------------------------------------+-------------------------------------------------------+
+| BASE_INDEX or BASE_WDATA write while   | accepted. The access in flight uses the payload       |
+| BASE_BUSY                              | copied at its BASE_CMD write                          |
++----------------------------------------+-------------------------------------------------------+
+| baseline write against the drift       | drift filter first. The APB access waits until the    |
+| read-modify-write of one tile          | update is written. Which of the two comes first for   |
+|                                        | one word is free (specification, 7.2)                 |
++----------------------------------------+-------------------------------------------------------+
+| event set against W1C clear            | bit stays set                                         |
++----------------------------------------+-------------------------------------------------------+
+| record FIFO full at a report           | whole report dropped, OVERFLOW set                    |
++----------------------------------------+-------------------------------------------------------+
+| tile-sum slot                          | a slot is reloaded or zeroed in the first measured    |
+|                                        | line of its tile row and spilled when the line leaves |
+|                                        | the tile. Reload and spill of neighbouring tiles      |
+|                                        | never share a word                                    |
++----------------------------------------+-------------------------------------------------------+
+| line-buffer word                       | the oldest line's word is read in the read slot       |
+|                                        | before the new line's word is written in the write    |
+|                                        | slot of the same word                                 |
++----------------------------------------+-------------------------------------------------------+
+| commit arriving during a frame         | copied at once, applied at the next accepted start of |
+|                                        | frame                                                 |
++----------------------------------------+-------------------------------------------------------+
+| commit meeting a start of frame        | the frame takes the old or the new configuration,     |
+|                                        | whole                                                 |
++----------------------------------------+-------------------------------------------------------+
+| presetn during a commit or baseline    | the payload is not cleared. A request already seen by |
+| handshake                              | the core completes with the held payload. COMMIT_BUSY |
+|                                        | and BASE_BUSY stay set after the reset until the      |
+|                                        | core's acknowledge has dropped                        |
++----------------------------------------+-------------------------------------------------------+
 
 7 Pin order
 ===========

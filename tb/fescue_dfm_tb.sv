@@ -1615,6 +1615,7 @@ module fescue_dfm_tb;
     repeat (8)
       @(posedge pclk);
     wait_core_running();
+    $asserton;
     apb_read(REG_ID, id_value);
     bands = int'(id_value[7:0]);
     check(id_value[31:8] == ID_PREFIX && bands >= 1 && bands <= 5,
@@ -2045,6 +2046,7 @@ module fescue_dfm_tb;
     sweep_commit(1'b0);
     sweep_baseline(1'b1);
     sweep_baseline(1'b0);
+    sweep_baseline_read();
 
     run_case("basic", frames_since_core_reset);
     check_baselines();
@@ -2206,6 +2208,43 @@ module fescue_dfm_tb;
     check(word == tile_zero, $sformatf("tile 0 changed from %016h to %016h during the baseline sweep", tile_zero, word));
   endtask
 
+  // rst_n alone in each cycle of a baseline read handshake. Once BASE_BUSY
+  // has dropped, BASE_RDATA holds the stored word, whether the read ended
+  // before the reset or was performed after it.
+  task automatic sweep_baseline_read();
+    real         started;
+    real         length;
+    int          steps;
+    logic [31:0] stored;
+    logic [31:0] low;
+    logic [31:0] high;
+    stored = 32'h3C5A_0F96;
+    write_baseline(9'h1D4, stored);
+    started = $realtime;
+    apb_write(REG_BASE_INDEX, 9'h1D4);
+    apb_write(REG_BASE_CMD, 32'h2);
+    wait_idle(REG_BASE_CMD, "BASE_BUSY");
+    length = $realtime - started;
+    steps  = int'($ceil(length / clk_period)) + 4;
+    $display("%0.3f ns: rst_n in each of %0d cycles of a baseline read handshake", $realtime, steps);
+    for (int step = 0; step < steps; step++) begin
+      apb_write(REG_BASE_INDEX, 9'h1D4);
+      apb_write(REG_BASE_CMD, 32'h2);
+      repeat (step)
+        @(negedge clk);
+      #(real'(random_below(3000)) / 1000.0);
+      start_reset(1'b1, 1'b0);
+      end_core_reset(8, 4, 1'b0);
+      wait_core_running();
+      wait_idle(REG_BASE_CMD, $sformatf("BASE_BUSY after a reset at step %0d of a baseline read", step));
+      apb_read(REG_BASE_RDATA_LO, low);
+      apb_read(REG_BASE_RDATA_HI, high);
+      check({high, low} == {32'h0, stored},
+            $sformatf("baseline read sweep step %0d: BASE_RDATA reads %08h_%08h, expected the stored word %08h_%08h",
+                      step, high, low, 32'h0, stored));
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -2221,7 +2260,10 @@ module fescue_dfm_tb;
     $finish;
   endtask
 
+  // The design's assertions are judged once the first reset has acted,
+  // since a random start state may break them before it.
   initial begin : main
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_choice));
     void'($value$plusargs("cases=%s", case_folder));

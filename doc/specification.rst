@@ -520,7 +520,8 @@ BASE_CMD writes end with ``apb_pslverr``. A COMMIT or BASE_CMD accepted just
 before CORE_RESET becomes visible waits and is performed after the core's
 reset ends. A core reset during a commit handshake leaves the core's copy
 either at its defaults or at the payload, so the host commits again after
-every core reset. The baseline store is not cleared.
+every core reset. The baseline store is not cleared. A baseline read met by a
+core reset ends with the stored word in BASE_RDATA_LO and BASE_RDATA_HI.
 
 An APB reset alone returns the APB registers to their defaults and drops
 ``irq``. The core keeps its configuration. ``apb_pready`` stays low while the
@@ -1014,6 +1015,10 @@ clocks. The reason is release 2.0's sign-off record (run 25), in which
 sign-off's RTL check could not map the arrays that these registers formed
 and stopped on them. The function, the clock gates and their enables, the
 narrowed loads and their assertions are unchanged.
+
+Release 2.0.2 keeps ``base_read_data`` in ``u_tile_statistics`` through a
+core reset (section 8.2). The reason is a failing run of the testbench, a
+core reset swept across a baseline read.
 
 13 Revisions
 ============

@@ -437,7 +437,7 @@ module tile_statistics #(
 
   clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      ((base_state == BASE_READ_HOLD) | ~core_rst_n),
+    .enable      (base_state == BASE_READ_HOLD),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
@@ -454,12 +454,10 @@ module tile_statistics #(
     end
   end
 
-  always_ff @(posedge read_data_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      base_read_data <= '0;
-    end else begin
-      base_read_data <= store_capture;
-    end
+  // The read data is kept through a core reset, since the APB side may load
+  // it after the acknowledge that it answers has crossed.
+  always_ff @(posedge read_data_clk) begin
+    base_read_data <= store_capture;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin

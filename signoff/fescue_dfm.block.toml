@@ -176,4 +176,4 @@ reason = "baseline index, write data and command, held from the request until it
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tile_statistics.base_read_data"]
-reason = "baseline read data, held by the core from its acknowledge until the request drops"
+reason = "baseline read data, held by the core from its acknowledge until the request drops, and kept through a core reset"

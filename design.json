@@ -34,7 +34,7 @@
     "seconds": 47,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=basic +verilator+rand+reset+2 +verilator+seed+3",
       "+test=gaps +seed=3",
       "+test=workload",
       "+test=wide",

@@ -974,6 +974,8 @@ The edge lanes' stage gates sit below each lane's advance gate, so a stage
 loads on an advance that carries a candidate into it. The candidate tags,
 the result stage and stages 1 to 5 still load on every advance, so the
 latency of section 6.2 and the advance rule of section 6.1 hold unchanged.
+The tags are loaded on ``clk`` with the advance as enable and are cleared by
+every core reset, so no stage is read before it has loaded.
 
 A register behind a stage gate or a capture gate (a narrowed load) holds a
 stale value while its tag is low. That value is never read: a stage reads
@@ -1016,9 +1018,11 @@ sign-off's RTL check could not map the arrays that these registers formed
 and stopped on them. The function, the clock gates and their enables, the
 narrowed loads and their assertions are unchanged.
 
-Release 2.0.2 keeps ``base_read_data`` in ``u_tile_statistics`` through a
-core reset (section 8.2). The reason is a failing run of the testbench, a
-core reset swept across a baseline read.
+Release 2.0.2 changes the reset of two groups of registers. ``base_read_data``
+in ``u_tile_statistics`` is kept through a core reset (section 8.2), and the
+edge lanes' candidate tags are cleared by every core reset (section 11.7).
+The reasons are two failing runs of the testbench: a core reset swept across
+a baseline read, and a frame after a random start state.
 
 13 Revisions
 ============

@@ -210,7 +210,6 @@ module edge_lane #(
     logic signed [12:0] rise_reverse [1:8];
 
     always_ff @(posedge pipeline_clk) begin
-        candidate[5] <= is_candidate;
         if (plus_minus_difference[14]) begin
             slope <= minus_plus_difference;
         end else begin
@@ -222,9 +221,18 @@ module edge_lane #(
         end
     end
 
-    always_ff @(posedge pipeline_clk) begin
-        for (int s = 6; s <= 14; s++) begin
-            candidate[s] <= candidate[s - 1];
+    // The tags load on clk with the advance as enable, and every core reset
+    // clears them, so that no stage is read before it has loaded.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (int s = 5; s <= 14; s++) begin
+                candidate[s] <= 1'b0;
+            end
+        end else if (advance) begin
+            candidate[5] <= is_candidate;
+            for (int s = 6; s <= 14; s++) begin
+                candidate[s] <= candidate[s - 1];
+            end
         end
     end
 

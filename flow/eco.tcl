@@ -192,9 +192,18 @@ proc apply_lead_change {block inst change} {
     set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
     switch $kind {
         retap {
+            # The old net loses a sink only, so the incremental route keeps
+            # its wire, which still covers the pin and shuts it in for the
+            # new net. Both nets are routed again from scratch.
             lassign $arguments top net
+            set old [$top getNet]
             $top disconnect
             $top connect $net
+            foreach touched [list $old $net] {
+                if {[$touched getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$touched getWire]
+                }
+            }
         }
         resize {
             lassign $arguments buffer size

@@ -13,8 +13,12 @@ foreach corner $corners {
     read_spef -corner $corner [file join $results_dir 7_final_$corner.spef]
 }
 
+# Each mode gets a stage summary over both corners for the stage check. The
+# functional one keeps the stage's own name.
 if {$mode eq "func"} {
     report_stage_timing 7_final
+} else {
+    report_stage_timing 7_final_$mode
 }
 
 # ------------------------------------------------------------------------------

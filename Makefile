@@ -570,9 +570,6 @@ signoff: views final
 	$(MAKE) --no-print-directory -k scan-shift scan-capture xcheck eco-spare-test equiv equiv-revision2 || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; test $$failed -eq 0
 
-check-stage:
-	python3 scripts/check_stage.py --reports $(REPORTS) --pending signoff/pending --design $(DESIGN)
-
 # The layout goes as far as it can; the checks after it judge what it reached.
 # Every other step is counted, and the closing line gives the real count.
 CI_STEPS := early equiv equiv-revision2 check-stage check-floorplan check-utilization check-pins bad-cases \

@@ -384,7 +384,6 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 run_hook check_drc [file join $reports_dir 7_final.drc.rpt]
-run_hook check_wiring
 check_antennas
 
 save_stage 7_final

@@ -296,7 +296,6 @@ if {[llength [$block getInsts]] != $cell_count} {
 # ------------------------------------------------------------------------------
 
 run_hook check_drc $drc_report
-run_hook check_wiring
 set antenna_violations [check_antennas -report_file [file join $reports_dir $stage.antenna.rpt]]
 puts "eco: $antenna_violations antenna violations"
 

@@ -469,7 +469,8 @@ check-utilization-bad:
 
 BAD_CHECKS := check-floorplan-bad check-skew-bad check-lead-bad check-enable-bad check-em-bad check-ir-bad check-tm2-bad \
               check-utilization-bad check-pins-bad check-scan-enable-bad check-spares-bad check-spares-taken-bad eco-spare-bad \
-              check-scan-enable-gate-bad gate-enables-bad equiv-revision2-bad check-insertion-bad
+              check-scan-enable-gate-bad gate-enables-bad equiv-revision2-bad check-insertion-bad \
+              check-stage-layout-bad check-stage-slack-bad
 .PHONY: $(LAYOUT_CHECKS) $(BAD_CHECKS)
 bad-cases:
 	@failed=0; for check in $(BAD_CHECKS); do \

@@ -56,10 +56,19 @@ proc hook_check_drc {report_file} {
     return 1
 }
 
-# Metal-only faults that the marker check does not see.
-proc hook_check_wiring {} {
-    set faults [check_wiring]
-    puts "hook: check_wiring finds $faults faults"
+# Faults of the metal alone that the marker check does not see (opens, dead
+# ends, rings, joints), for the stage check: the count, then a row for each.
+proc hook_check_wiring {report_file} {
+    set count [tee -variable listing {check_wiring -verbose}]
+    set handle [open $report_file w]
+    puts $handle "faults $count"
+    foreach line [split $listing "\n"] {
+        if {[regexp {^([A-Z][A-Za-z]*) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line - kind net layer x y]} {
+            set kind [string tolower [regsub -all {([a-z])([A-Z])} $kind {\1_\2}]]
+            puts $handle "fault $kind $net $layer $x $y"
+        }
+    }
+    close $handle
     return 1
 }
 

@@ -296,6 +296,24 @@ if {[llength [$block getInsts]] != $cell_count} {
 # ------------------------------------------------------------------------------
 
 run_hook check_drc $drc_report
+
+# Opens and other faults of the metal that the markers don't show
+set wiring_report [file join $reports_dir $stage.wiring.rpt]
+file delete $wiring_report
+run_hook check_wiring $wiring_report
+set wiring_line ""
+if {[file exists $wiring_report]} {
+    set handle [open $wiring_report]
+    gets $handle wiring_line
+    close $handle
+}
+if {![regexp {^faults (\d+)$} $wiring_line - wiring_faults]} {
+    refuse "no wiring count in $wiring_report"
+}
+if {$wiring_faults != 0} {
+    refuse "$wiring_faults wiring faults ($wiring_report)"
+}
+puts "eco: 0 wiring faults"
 set antenna_violations [check_antennas -report_file [file join $reports_dir $stage.antenna.rpt]]
 puts "eco: $antenna_violations antenna violations"
 

@@ -6,6 +6,7 @@ REV2_BASE    := 80432fa
 REV2_PATCH   := equiv/revision2.patch
 REV2_POINTS  := equiv/points.txt
 REV2_RENAMED := equiv/renamed.txt
+REV2_MENDS   := equiv/reset_mends.patch
 REV2_EQUIV   := $(BUILD)/equiv_revision2
 REV2_INPUTS  := $(REV2_EQUIV)/inputs
 
@@ -30,9 +31,15 @@ equiv-revision2-patch:
 # multiplexer in the other compare alike. The reference's registers take
 # release 2.0.1's names first, because the proof pairs registers by name
 # where it can and on the old names gave no answer within its hour.
+#
+# Revision 2's copy takes the two reset mends of release 2.0.2 first
+# (base_read_data kept through a core reset, candidate tags cleared by it).
+# Without them the proof found no relation between the registers and gave no
+# answer within 2,378 s.
 equiv-revision2-inputs: $(BUILD)/1_synth.v
 	rm -rf $(REV2_INPUTS); mkdir -p $(REV2_INPUTS) $(LOGS)
 	python3 scripts/revision_reference.py build --patch $(REV2_PATCH) --out $(REV2_INPUTS)/revision2
+	patch --quiet --forward --directory $(REV2_INPUTS)/revision2 --strip 1 < $(REV2_MENDS)
 	$(call run_reference_list,$(REV2_INPUTS)/revision2/files.f,$(REV2_INPUTS)/reference.v,$(LOGS)/equiv_revision2_reference.log)
 	python3 scripts/rename_registers.py --table $(REV2_RENAMED) $(REV2_INPUTS)/reference.v $(REV2_INPUTS)/renamed.v
 	python3 scripts/gate_enables.py --report $(REV2_INPUTS)/reference_gates.rpt \

@@ -17,7 +17,8 @@ asynchronous to ``clk``). The block is a 4:1 rectangle placed in the channel
 between the ISP back end to the north and the statistics DMA to the south.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
-Release 1.2 is revision 2 of the block, made on release 1.1's layout in
+The current release is 2.0.2, run 29's layout (section 13). Release 1.2
+is revision 2 of the block, made on release 1.1's layout in
 the metal and via layers alone (section 11). Release 1.1's layout is run
 21's, with its rows in segments and spare cells for metal-only changes
 (section 10). It passed a whole sign-off run
@@ -619,7 +620,24 @@ clock lead of 0.194 ns, the floorplan utilization of 60.6% and seven port
 groups of the Liberty check, which lie 41 to 45 ps from sign-off
 (section 5 gives the insertion delays that the chip balances against).
 
-13 Release 2.0.1
+13 Release 2.0.2
+================
+
+Release 2.0.2 is release 2.0.1's function with two reset mends, on a new
+layout (run 29). Software sees one change: a baseline read met by a core
+reset ends with the stored word in BASE_RDATA_LO and BASE_RDATA_HI, where
+release 2.0.1 could return zeros with no error. The edge lanes' candidate
+tags are cleared by every core reset, which changes no result. ID reads
+``0x4644_02nn`` as before.
+
+Pins, outline, keep-out, supply straps and the constraints of the three
+modes are unchanged. The placement, clock tree and routing are new, so the
+GDS, netlist, abstract, timing models, spare table and the insertion delays
+of section 5 are new, and ``handoff/MANIFEST`` tells them apart by their
+checksums. An integrator takes the new views and redoes the chip's timing
+and the balance of its clock tree against the new insertion delay.
+
+14 Release 2.0.1
 ================
 
 Release 2.0.1 is release 2.0's function, registers, clock gates, ports,
@@ -662,7 +680,7 @@ spare table, and redoes the chip's timing and the balance of its clock
 tree against the new insertion delay. Pins, outline, keep-out, supply
 straps and the constraints of the three modes are unchanged.
 
-14 Left to the chip and not checked
+15 Left to the chip and not checked
 ===================================
 
 The items that the block leaves to the chip, or that were not checked on the

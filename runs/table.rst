@@ -92,6 +92,11 @@ R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   r
 28         final      +0.483     0.000    +0.062    0        0     3 549 780   clock_trace.rst
 28         release    +0.482     0.000    +0.059    n/a      0     3 549 780   clock_trace.rst
 28         record     +0.482     0.000    +0.059    n/a      0     3 549 780   clock_trace.rst
+29         placement  -0.810    -9.876    -0.456    0.099    n/a   3 433 693   reset_mends.rst
+29         clock tree +0.439     0.000    +0.100    n/a      n/a   3 471 737   reset_mends.rst
+29         gl. route  +0.387     0.000    +0.100    0        n/a   3 544 665   reset_mends.rst
+29         final      +0.507     0.000    +0.095    0        0     3 554 222   reset_mends.rst
+29         record     +0.507     0.000    +0.095    n/a      0     3 554 222   reset_mends.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -148,6 +153,15 @@ at the final stage, release 2.0.1's layout; its release row is the
 with an empty build folder, which failed the record check alone, and its
 record row the ``--record`` run that followed on the same build, committed
 at ``496634b``.
+
+Run 29 is release 2.0.2's layout, on the netlist of the reset mends, built
+from synthesis on an empty build folder with the mended routed lead step
+(``runs/reset_mends.rst``). The flow was run again from the floorplan at
+``5718bc1``, where only the router hooks' reports changed, and gave the same
+DEF and GDS. Its record row is the ``--record`` run of the figure checks on
+the main build, committed at ``541b581``, and its release row the
+``--release`` run of ``make signoff`` from a clean checkout of ``9edb007``
+with an empty build folder.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -204,7 +204,7 @@ module edge_lane #(
     assign minus_plus_difference = m_minus - m_plus;
     assign curvature = {1'b0, m_centre, 1'b0} - {2'b00, m_minus} - {2'b00, m_plus};
 
-    logic               candidate [5:14];
+    logic [14:5]        candidate;
     logic [13:0]        slope;
     logic signed [12:0] rise_forward [1:8];
     logic signed [12:0] rise_reverse [1:8];
@@ -225,9 +225,7 @@ module edge_lane #(
     // clears them, so that no stage is read before it has loaded.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            for (int s = 5; s <= 14; s++) begin
-                candidate[s] <= 1'b0;
-            end
+            candidate <= '0;
         end else if (advance) begin
             candidate[5] <= is_candidate;
             for (int s = 6; s <= 14; s++) begin

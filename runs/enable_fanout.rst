@@ -24,18 +24,18 @@ The worst slack of each kind of end point is given in the following table.
 ================= ====== ===== ==== ========== ==================================================
 End point         Corner Check Ends Slack (ns) Worst end point
 ================= ====== ===== ==== ========== ==================================================
-clock gate enable slow   setup 19   +2.127     u_line_buffer.memory[7].u_capture_gate.u_cell/GATE
-clock gate enable slow   hold  19   +1.802     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-clock gate enable fast   setup 19   +5.547     u_line_buffer.memory[6].u_capture_gate.u_cell/GATE
-clock gate enable fast   hold  19   +0.645     u_band[0].u_filter.u_clock_gate.u_cell/GATE
-SRAM enable       slow   setup 10   +2.165     u_line_buffer.memory[7].u_sram.u_macro/A_MEN
-SRAM enable       slow   hold  10   +1.379     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-SRAM enable       fast   setup 10   +5.471     u_line_buffer.memory[7].u_sram.u_macro/A_MEN
-SRAM enable       fast   hold  10   +0.516     u_tile_accumulator.u_sums_b.u_macro/A_MEN
-accumulator       slow   setup 239  +1.034     u_tile_accumulator.working[144]$_DFF_P_/D
-accumulator       slow   hold  239  +1.077     u_tile_accumulator.meas_pipe[12]$_DFFE_PP0P_/D
-accumulator       fast   setup 239  +4.955     u_tile_accumulator.working[265]$_DFF_P_/D
-accumulator       fast   hold  239  +0.400     u_tile_accumulator.meas_pipe[12]$_DFFE_PP0P_/D
+clock gate enable slow   setup 19   +1.927     u_line_buffer.memory[4].u_capture_gate.u_cell/GATE
+clock gate enable slow   hold  19   +1.506     u_tile_accumulator.u_advance_gate.u_cell/GATE
+clock gate enable fast   setup 19   +5.502     u_line_buffer.memory[4].u_capture_gate.u_cell/GATE
+clock gate enable fast   hold  19   +0.547     u_tile_accumulator.u_advance_gate.u_cell/GATE
+SRAM enable       slow   setup 10   +2.655     u_line_buffer.memory[6].u_sram.u_macro/A_MEN
+SRAM enable       slow   hold  10   +1.015     u_tile_accumulator.u_sums_a.u_macro/A_MEN
+SRAM enable       fast   setup 10   +5.649     u_line_buffer.memory[6].u_sram.u_macro/A_MEN
+SRAM enable       fast   hold  10   +0.287     u_tile_accumulator.u_sums_a.u_macro/A_MEN
+accumulator       slow   setup 239  +0.709     u_tile_accumulator.working[144]$_DFF_P_/D
+accumulator       slow   hold  239  +1.071     u_tile_accumulator.sequence_step[0]$_DFFE_PP0P_/D
+accumulator       fast   setup 239  +4.916     u_tile_accumulator.working[144]$_DFF_P_/D
+accumulator       fast   hold  239  +0.398     u_tile_accumulator.sequence_step[0]$_DFFE_PP0P_/D
 ================= ====== ===== ==== ========== ==================================================
 
 2 Outcome

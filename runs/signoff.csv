@@ -1,19 +1,19 @@
 name,figure,value
 fescue_dfm,bench_cycles,149550
 fescue_dfm,bench_pixels_per_cycle,2
-fescue_dfm,cell_area_um2,2.10232e+06
+fescue_dfm,cell_area_um2,2.10408e+06
 fescue_dfm,core_area_um2,5.49279e+06
 fescue_dfm,die_area_um2,5.61178e+06
-fescue_dfm,excepted_endpoints,20420
+fescue_dfm,excepted_endpoints,20407
 fescue_dfm,exceptions,21
-fescue_dfm,hold_slack_ns,0.094982
+fescue_dfm,hold_slack_ns,0.06861
 fescue_dfm,max_delays_ns,7.843
 fescue_dfm,period_ns,7.843
-fescue_dfm,power_mw,169.708
-fescue_dfm,setup_slack_ns,0.506605
-fescue_dfm,synth_cells,97392
-fescue_dfm,timed_endpoints,124132
-fescue_dfm,wire_length_um,7.57186e+06
+fescue_dfm,power_mw,169.864
+fescue_dfm,setup_slack_ns,0.473334
+fescue_dfm,synth_cells,97534
+fescue_dfm,timed_endpoints,124015
+fescue_dfm,wire_length_um,7.53849e+06
 fescue_dfm-deck,bench_cycles,149550
 fescue_dfm-deck,bench_pixels_per_cycle,2
 fescue_dfm-deck,cell_area_um2,2.16795e+06

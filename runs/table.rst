@@ -97,6 +97,13 @@ R2         whole deck +0.487     0.000    +0.056    n/a      0     3 619 850   r
 29         gl. route  +0.387     0.000    +0.100    0        n/a   3 544 665   reset_mends.rst
 29         final      +0.507     0.000    +0.095    0        0     3 554 222   reset_mends.rst
 29         record     +0.507     0.000    +0.095    n/a      0     3 554 222   reset_mends.rst
+29         release    +0.507     0.000    +0.095    n/a      0     3 554 222   reset_mends.rst
+30         placement  -0.360    -1.721    -0.527    0.099    n/a   3 432 033   reset_mends.rst
+30         clock tree +0.494     0.000    +0.100    n/a      n/a   3 468 070   reset_mends.rst
+30         gl. route  +0.332     0.000    +0.067    0        n/a   3 549 094   reset_mends.rst
+30         final      +0.473     0.000    +0.069    0        0     3 555 976   reset_mends.rst
+30         record     +0.473     0.000    +0.069    n/a      0     3 555 976   reset_mends.rst
+30         release    +0.473     0.000    +0.069    n/a      0     3 555 976   reset_mends.rst
 ========== ========== ========= ========= ========= ======== ===== =========== ====================
 
 Run 19's global routing stage had the same script and inputs as run 20's,
@@ -154,14 +161,19 @@ with an empty build folder, which failed the record check alone, and its
 record row the ``--record`` run that followed on the same build, committed
 at ``496634b``.
 
-Run 29 is release 2.0.2's layout, on the netlist of the reset mends, built
-from synthesis on an empty build folder with the mended routed lead step
-(``runs/reset_mends.rst``). The flow was run again from the floorplan at
-``5718bc1``, where only the router hooks' reports changed, and gave the same
-DEF and GDS. Its record row is the ``--record`` run of the figure checks on
-the main build, committed at ``541b581``, and its release row the
-``--release`` run of ``make signoff`` from a clean checkout of ``9edb007``
-with an empty build folder.
+Runs 29 and 30 are release 2.0.2's layouts (``runs/reset_mends.rst``). Run
+29 is the netlist of the reset mends, built from synthesis on an empty build
+folder with the mended routed lead step. The flow was run again from the
+floorplan at ``5718bc1``, where only the router hooks' reports changed, and
+gave the same DEF and GDS. Its record row is the ``--record`` run of the
+figure checks on the main build, committed at ``541b581``, and its release
+row the ``--release`` run of ``make signoff`` from a clean checkout of
+``9edb007`` with an empty build folder, which failed sign-off's RTL check
+on the candidate tags' array. Run 30 has the tags as a packed vector and is
+release 2.0.2's layout. Its record row is the ``--record`` run on the main
+build, committed at ``c2bbd15``, and its release row the ``--release`` run
+of ``make signoff`` from a clean checkout of ``6eb9ab3`` with an empty build
+folder.
 
 Runs 12 to 14 were development builds of the supply strap pitch and the SRAM
 clock lead. Their databases were not kept; the figures quoted from them are

@@ -17,7 +17,7 @@ asynchronous to ``clk``). The block is a 4:1 rectangle placed in the channel
 between the ISP back end to the north and the statistics DMA to the south.
 It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid.
 
-The current release is 2.0.2, run 29's layout (section 13). Release 1.2
+The current release is 2.0.2, run 30's layout (section 13). Release 1.2
 is revision 2 of the block, made on release 1.1's layout in
 the metal and via layers alone (section 11). Release 1.1's layout is run
 21's, with its rows in segments and spare cells for metal-only changes
@@ -169,23 +169,24 @@ furthest from the mean. Shift mode has the same arrivals.
 Clock Corner                 Mean (ns) Earliest     Latest       Port register  Run
                                        (ns)         (ns)         from mean (ns)
 ===== ====================== ========= ============ ============ ============== ========
-clk   slow, 1.08 V, 125 C    2.082     2.024        2.433        not measured   run 27, 28
-clk   typical, 1.20 V, 25 C  not run   not measured not measured not measured   run 28
-clk   fast, 1.32 V, -40 C    0.889     0.842        1.088        not measured   run 27, 28
-pclk  slow, 1.08 V, 125 C    1.462     not measured not measured not measured   run 27
-pclk  typical, 1.20 V, 25 C  not run   not measured not measured not measured   run 28
-pclk  fast, 1.32 V, -40 C    0.640     not measured not measured not measured   run 27
+clk   slow, 1.08 V, 125 C    2.159     2.134        2.462        0.185          run 30
+clk   typical, 1.20 V, 25 C  1.363     not measured not measured 0.130          run 30
+clk   fast, 1.32 V, -40 C    0.905     0.872        1.082        0.125          run 30
+pclk  slow, 1.08 V, 125 C    1.385     not measured not measured 0.017          run 30
+pclk  typical, 1.20 V, 25 C  0.887     not measured not measured 0.024          run 30
+pclk  fast, 1.32 V, -40 C    0.600     not measured not measured 0.023          run 30
 ===== ====================== ========= ============ ============ ============== ========
 
-The means are sign-off's references of run 27 (``runs/liberty_check.rst``),
-whose clock tree run 28 keeps; the earliest and latest are run 28's. The
-latest ``clk`` arrival at the slow corner lies 0.35 ns after the mean, at
-the pixel input's registers at the east end, and the core skew of the
-project's check is 0.602 ns there (README, section 1.2).
+The means and the port registers' distance from them are sign-off's, from
+its clock check in the release run of run 30, and the earliest and latest
+come from the project's skew check on the same layout. The latest ``clk``
+arrival at the slow corner lies 0.30 ns after the mean, at
+``u_line_buffer.read_pending_q[1]``, and the core skew of the project's check is 0.531 ns
+there (README, section 1).
 
 Each SRAM clock pin leads the mean arrival of its read capture registers by
-0.2 to 0.3 ns (specification, section 10.3), but for ``u_line_buffer.memory[6]``
-(0.189 ns) and ``u_tile_accumulator.u_sums_a`` (0.177 ns) in run 28, which are
+0.2 to 0.3 ns (specification, section 10.3), but for ``u_line_buffer.memory[3]``
+(0.166 ns) and ``u_line_buffer.memory[4]`` (0.304 ns) in run 30, which are
 listed. This lies inside the block and
 asks nothing of the chip.
 
@@ -624,7 +625,7 @@ groups of the Liberty check, which lie 41 to 45 ps from sign-off
 ================
 
 Release 2.0.2 is release 2.0.1's function with two reset mends, on a new
-layout (run 29). Software sees one change: a baseline read met by a core
+layout (run 30). Software sees one change: a baseline read met by a core
 reset ends with the stored word in BASE_RDATA_LO and BASE_RDATA_HI, where
 release 2.0.1 could return zeros with no error. The edge lanes' candidate
 tags are cleared by every core reset, which changes no result. ID reads

@@ -162,7 +162,7 @@ Bit  Name         Type Set by
 2    ERR_GAP      W1C  a pair outside a frame
 3    ERR_SOF      W1C  a start of frame inside a frame
 4    ERR_LINE     W1C  a line of the wrong length
-5    OVERFLOW     W1C  a report dropped at a full record FIFO
+5    OVERFLOW     W1C  a report dropped (section 3)
 16   CORE_RESET   RO   the core is in reset (synchronized)
 17   COMMIT_BUSY  RO   a commit handshake is not idle
 18   BASE_BUSY    RO   a baseline handshake is not idle
@@ -182,7 +182,9 @@ outcome, are given in the following table.
 | COMMIT write with bit 0 set while      | ``apb_pslverr``, no second commit                     |
 | COMMIT_BUSY                            |                                                       |
 +----------------------------------------+-------------------------------------------------------+
-| COMMIT or BASE_CMD while CORE_RESET    | ``apb_pslverr``, nothing started                      |
+| COMMIT write with bit 0 set, or        | ``apb_pslverr``, nothing started                      |
+| BASE_CMD write with bit 0 or 1 set,    |                                                       |
+| while CORE_RESET                       |                                                       |
 +----------------------------------------+-------------------------------------------------------+
 | FRAME_SIZE write out of range          | ``apb_pslverr``, register unchanged                   |
 +----------------------------------------+-------------------------------------------------------+
@@ -198,7 +200,8 @@ outcome, are given in the following table.
 +----------------------------------------+-------------------------------------------------------+
 | event set against W1C clear            | bit stays set                                         |
 +----------------------------------------+-------------------------------------------------------+
-| record FIFO full at a report           | whole report dropped, OVERFLOW set                    |
+| fewer than three record FIFO places    | whole report dropped, OVERFLOW set                    |
+| free at a report's first record        |                                                       |
 +----------------------------------------+-------------------------------------------------------+
 | tile-sum slot                          | a slot is reloaded or zeroed in the first measured    |
 |                                        | line of its tile row and spilled when the line leaves |

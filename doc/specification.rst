@@ -28,10 +28,10 @@ and the throughput is two pixels per cycle, sustained over whole frames.
 
 The parameter ``BAND_COUNT`` (1 to 5) sets the number of band filters. Every
 format below is defined for five bands, and bands at or above ``BAND_COUNT``
-read as zero everywhere. The block is built with ``BAND_COUNT`` = 3. The first
-synthesis of the whole block at four bands gave 124,381 cells, and one band
-filter is about 18,000, so three bands come nearest the planned 110,000
-cells.
+read as zero in every format below and in their band registers. The block is
+built with ``BAND_COUNT`` = 3. The first synthesis of the whole block at four
+bands gave 124,381 cells, and one band filter is about 18,000, so three bands
+come nearest the planned 110,000 cells.
 
 2 Frame and pixel format
 ========================
@@ -447,14 +447,14 @@ the two the outcome is free.
 7.1 Commit and apply
 --------------------
 
-The APB side holds staging copies of the configuration (section 9 of
-the interface document). A write to COMMIT copies the staging registers into
+The APB side holds staging copies of the configuration (interface,
+section 5.1). A write to COMMIT copies the staging registers into
 a payload register that ``presetn`` does not clear and starts a four-phase
 handshake to the core. The core copies the payload when it sees the request,
 then acknowledges. The copy is applied at the next accepted start of frame.
 Until the handshake has returned to idle on both sides, COMMIT_BUSY is set and
-writes to staging registers or COMMIT end with ``apb_pslverr`` and change
-nothing.
+writes to staging registers, and COMMIT writes with bit 0 set, end with
+``apb_pslverr`` and change nothing.
 
 Each tile report is computed with the weights, gain and limits applied at its
 own frame's start, which the tile's job carries from its final spill. The
@@ -510,18 +510,19 @@ presetn  4 cycles of pclk and 4 cycles of clk    synchronizer release, handshake
 ``presetn`` asserts asynchronously and is released through a two-stage
 synchronizer. ``test_mode`` bypasses both synchronizers.
 
-A core reset alone clears the pipeline, the working sums, tile statistics,
-the record FIFO and the output stage, drops ``rec_valid``, returns the core's
-copy of the configuration to its defaults, clears the frame number and the
-blur run, and ignores the pixel input. Pairs sampled at the first three
-rising edges of ``clk`` after ``rst_n`` rises are ignored without an error.
-While the core is in reset the APB side reports CORE_RESET, and COMMIT and
-BASE_CMD writes end with ``apb_pslverr``. A COMMIT or BASE_CMD accepted just
-before CORE_RESET becomes visible waits and is performed after the core's
-reset ends. A core reset during a commit handshake leaves the core's copy
-either at its defaults or at the payload, so the host commits again after
-every core reset. The baseline store is not cleared. A baseline read met by a
-core reset ends with the stored word in BASE_RDATA_LO and BASE_RDATA_HI.
+A core reset alone clears the pipeline, the working sums, tile statistics, the
+record FIFO and the output stage, drops ``rec_valid``, returns the core's copy
+of the configuration to its defaults, clears the frame number and the blur
+run, and ignores the pixel input. Pairs sampled at the first three rising
+edges of ``clk`` after ``rst_n`` rises are ignored without an error. While the
+core is in reset the APB side reports CORE_RESET, and COMMIT writes with bit 0
+set and BASE_CMD writes with bit 0 or 1 set end with ``apb_pslverr``. A COMMIT
+or BASE_CMD accepted just before CORE_RESET becomes visible waits and is
+performed after the core's reset ends. A core reset during a commit handshake
+leaves the core's copy either at its defaults or at the payload, so the host
+commits again after every core reset. The baseline store is not cleared. A
+baseline read met by a core reset ends with the stored word in BASE_RDATA_LO
+and BASE_RDATA_HI.
 
 An APB reset alone returns the APB registers to their defaults and drops
 ``irq``. The core keeps its configuration. ``apb_pready`` stays low while the
@@ -1021,8 +1022,6 @@ narrowed loads and their assertions are unchanged.
 Release 2.0.2 changes the reset of two groups of registers. ``base_read_data``
 in ``u_tile_statistics`` is kept through a core reset (section 8.2), and the
 edge lanes' candidate tags are cleared by every core reset (section 11.7).
-The reasons are two failing runs of the testbench: a core reset swept across
-a baseline read, and a frame after a random start state.
 
 13 Revisions
 ============
